@@ -250,3 +250,349 @@ Cycle 0 is the cycle in which an inline-only WR's last beat moves on the work po
      - ``egress_tvalid``
 
 The slice clock enable is set the cycle after the header enters dispatch, at least one cycle before the header reaches the slice, so a stopped slice adds nothing.
+
+Floorplan
+---------
+
+Utilization at both levels is the standard-cell area (taps included, fill and decap not) plus the macro area, over the core area. The cell areas below are estimates from the planned cell counts. The first synthesis replaces them, sets ``QUEUES_PER_SLICE`` and fixes the slice outline, and the die size follows from that outline.
+
+Slice outline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Content
+     - Area (um2)
+     - Basis
+   * - Standard cells
+     - 4,300
+     - About 25,000 cells, estimate
+   * - Staging macros
+     - 5,618
+     - Four 256x128 of 16.72 x 84.0 um
+   * - Inline buffer
+     - 1,556
+     - One 64x256 of 33.25 x 46.8 um
+   * - Gather store
+     - 361
+     - One 128x64 of 16.72 x 21.6 um
+   * - Cells and macros
+     - 11,835
+     -
+   * - Core at 54% utilization
+     - 21,917
+     - 2:1 rectangle of 209 x 105 um
+
+The macros fill about a third of the core, and the cells take about 30% of the area that the macros leave. That room is needed for the 256-bit buses at the port edge and in the byte merge.
+
+Slice arrangement
+~~~~~~~~~~~~~~~~~
+
+The slice's long edges are horizontal, and all its ports sit on the south edge, on M3 and M5. The slice has about 1,010 signal pins, one for every 0.2 um of the 209 um edge, which the two layers hold at 36 and 48 nm pitch with free tracks between pins. The port registers line the south edge.
+
+The four staging macros are 84 um tall and stand as columns against the north edge. Their pins are on M4 along one long side, and they are placed R0 or MY so that the pins face the sequencer and the completion write buffer. The band of about 20 um between the columns and the south edge carries the port registers and the wires to the pins. The inline buffer and gather store sit near the intake, close to the work pins. The queue state and the queue arbiter are placed as one region, because the one-cycle pick spans all 32 queues. Gaps between macros are either closed down to their halos or at least 14 um wide, so that the rows beside a macro have room for taps.
+
+Top arrangement
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Position
+     - Orientation
+   * - ``u_slice0``
+     - Below the spine, west
+     - MX, ports facing up
+   * - ``u_slice1``
+     - Below the spine, east
+     - MX, ports facing up
+   * - ``u_slice2``
+     - Above the spine, west
+     - R0, ports facing down
+   * - ``u_slice3``
+     - Above the spine, east
+     - R0, ports facing down
+
+The spine runs the full width of the die between the two rows of slices. From west to east it holds the pin field and input registers, the tag-context macros, the tag allocator, the completion router and the read-request arbiter, then the clock root with the four slice gates and the ring node at the centre, and then the egress arbiter with its mux tree and the egress registers. The egress and read-request buses of the slice above and the slice below a point of the spine are merged there, before they run along it.
+
+West and east slices are separated by a plain channel of at most 12 um. It carries only the ring, scan and reset wires between the south edge and the spine, about 250 wires against about 770 vertical tracks of M3, M5 and M7 in 12 um.
+
+The slices block M1 to M6, M7 is vertical, and M8 and M9 carry no signal. A west or east pin outside the spine's height could therefore not reach the spine, so the work, read, completion and egress pins are placed within it, on M4 and M6. The west edge takes 651 pins and the east edge 307. The south-edge pins (ring, ring clock and reset, scan) sit around the foot of the channel.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's height is set by its horizontal wires, not by its cells. The top's 12,000 cells and two tag-context macros take about 3,500 um2, which is 14% of a 430 x 60 um spine. The worst cut is at the centre, between the west and east slices.
+
+.. list-table:: Wires across the centre cut of the spine
+   :header-rows: 1
+
+   * - Bus
+     - Direction
+     - Wires
+   * - Completion broadcast to slices 1 and 3 (data, row, WR slot, last, error, two valids)
+     - east
+     - 274
+   * - Work broadcast to slices 1 and 3 (data, kind, last, two valids)
+     - east
+     - 261
+   * - Egress of slices 0 and 2, merged (data, keep, last, user, two valids)
+     - east
+     - 307
+   * - Announcements of slices 0 and 2
+     - east
+     - 18
+   * - Read requests of slices 1 and 3, merged
+     - west
+     - 73
+   * - Intake, slot and row credits of slices 1 and 3
+     - west
+     - 6
+   * - Read credits and resets to slices 1 and 3, pulls to slices 0 and 2
+     - both
+     - 10
+   * - Ring hops between slices
+     - both
+     - 51
+   * - Total
+     -
+     - about 1,000
+
+Without the pairwise merge, the cut would carry another 307 egress and 73 read wires, about 1,380 in all. The spine is planned for at most 1,100 wires at any cut.
+
+A spine of height ``h`` um has ``h / 0.048`` tracks on M4 and ``h / 0.064`` on M6, 36.5 tracks per um. The power straps and their via stacks take about a fifth, which leaves about 29 tracks per um. Holding the wires to about two thirds of the tracks, so that the spine's own logic can still route, 1,100 wires need ``h`` of at least 57 um. The spine is planned 60 um high, which gives about 1,750 tracks, and its height is confirmed at global route.
+
+Die
+~~~
+
+The die is two slice widths and the channel wide, 2 x 209 + 12 = 430 um, and two slice heights and the spine high, 2 x 105 + 60 = 270 um. Both figures are estimates until the first synthesis fixes the slice outline.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply
+     - Pins
+   * - ``tde_slice``
+     - M1 to M6
+     - M1 and M2 rails, M5 and M6 straps
+     - Signals on M3 and M5 at the south edge, supply on M6
+   * - ``tde_top``
+     - M1 to M7
+     - The slice's grid in the spine and channel, M7, M8 and M9 straps over the whole die
+     - West and east on M4 and M6, south on M5 and M7, bumps on M9
+
+M8 and M9 carry no signal at either level.
+
+Power and supply
+----------------
+
+The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit on M9 at 50 um pitch over the whole outline and alternate between ``VDD`` and ``VSS`` along each row and column. The 430 x 270 um die has about 40 bump sites, 20 of each net, and each slice lies under about eight of them.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Role
+   * - ``tde_slice``
+     - M1, M2
+     - horizontal
+     - Rails along the cell rows
+   * - ``tde_slice``
+     - M5
+     - vertical
+     - Straps, which also take the macros' M4 supply pins
+   * - ``tde_slice``
+     - M6
+     - horizontal
+     - Straps and the slice's supply pins
+   * - ``tde_top``
+     - M1, M2, M5, M6
+     - as in the slice
+     - Rails and straps of the spine and channel
+   * - ``tde_top``
+     - M7
+     - vertical
+     - Straps over the whole die, landing on the slices' M6 pins
+   * - ``tde_top``
+     - M8
+     - horizontal
+     - Straps
+   * - ``tde_top``
+     - M9
+     - vertical
+     - Straps that carry the bumps
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Static drop is linear in current, so the target of 3% per rail at 1.25 times full-load power is 2.4% at full-load power. A slice's drop adds to the top's drop at the slice's supply pins, so the 2.4% is shared out between the levels. The top takes 1.9% because its straps carry the current of all four slices from the bumps to the slices' pins. The slice takes 0.5% from its M6 pins down to its rails. The factor of 1.25 is the margin, and it covers the estimated SRAM powers and the cell power, which rests on the workload's activity.
+
+The sustained workload stands for full load. It runs all 128 queues with egress at full rate and completions at about 0.94 beats a cycle, which is the rate that its packet mix needs. The IR analysis takes each macro at a fixed power, whatever its activity.
+
+.. list-table:: SRAM power for IR (estimates)
+   :header-rows: 1
+
+   * - Macro
+     - Power (mW)
+     - Count
+     - Total (mW)
+   * - ``fakeram_256x128`` (staging)
+     - 5
+     - 4 a slice
+     - 20 a slice
+   * - ``fakeram7_64x256`` (inline buffer)
+     - 5
+     - 1 a slice
+     - 5 a slice
+   * - ``fakeram7_128x64`` (gather store)
+     - 2
+     - 1 a slice
+     - 2 a slice
+   * - ``fakeram_256x64`` (tag context)
+     - 3
+     - 2 at the top
+     - 6
+   * - Engine
+     -
+     -
+     - 114
+
+Idle and partial-load power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle and one-slice limits are set on standard-cell power, clock tree included, as a share of the full-load figure. The budget below rests on an assumed split, to be replaced by the first power analysis. At full load each slice takes 21% of the cell power and the top 16%, because the spine's long buses weigh more than the top's cell count. Within a level the clock network (tree, gates and flop clock pins) takes 40%, logic and wires 55% and leakage 5%. With all the gates that synthesis infers closed, about 35% of the clock network's power still flows, in the tree above those gates, the gates themselves and the ungated flops. In the one-slice case the active slice carries a quarter of line rate, which is what a slice carries at full load, so it is taken at its full-load share. The top then carries a quarter of its traffic.
+
+.. list-table:: Standard-cell power as a share of full load (estimates)
+   :header-rows: 1
+
+   * - Case
+     - Slices
+     - Top
+     - Total
+     - Limit
+   * - Idle, slice clocks stopped at the root
+     - 4 x 1.1%
+     - 3.0%
+     - 7%
+     - 15%
+   * - Idle, slice clocks running to their inferred gates
+     - 4 x 4.0%
+     - 3.0%
+     - 19%
+     - 15%
+   * - One slice at a quarter rate, idle slices stopped
+     - 21% + 3 x 1.1%
+     - 6.3%
+     - 30%
+     - 40%
+   * - One slice at a quarter rate, idle slices running
+     - 21% + 3 x 4.0%
+     - 6.3%
+     - 39%
+     - 40%
+
+A running slice clock costs about 2.9% of full load per slice even with its inferred gates closed. Four slices take the idle figure over its limit, and three leave the one-slice case with no margin. Each slice's clock is therefore stopped at the root of the top, by one gate in front of the whole partition's tree. Its enable then times against the early clock at the root, and the wake must fit in the latency bound. The enable flop sits beside its gate to keep that path short, and the latency budget sets the enable at least one cycle before the header reaches the slice.
+
+No SRAM enable is asserted when idle, because a macro's ``ce_in`` is asserted only in a cycle that reads or writes it. The macros of a stopped slice see neither a clock nor an enable.
+
+Sustained workload
+------------------
+
+The sustained workload measures the throughput and gives the activity for full-load power. It runs all 128 queues with ``egress_tready`` always high. Half of its packets are inline-only, 64 to 256 bytes. The others carry 0 to 64 inline bytes and 1 to 4 gather entries at arbitrary byte lengths and host addresses, and total 512 to 4,096 bytes. Every packet length is a multiple of 32 bytes, and lengths are uniform over their ranges. Host latency is uniform over 500 to 1,000 cycles. Beats of different reads interleave, and the beats of one read arrive in ascending order.
+
+.. list-table:: Figures of the sustained workload at 32 bytes a cycle
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Mean packet
+     - 1,232 B
+     - Inline-only packets average 160 B and gathered ones 2,304 B
+   * - Packets
+     - 0.026 a cycle
+     - 32 B a cycle over 1,232 B, one packet every 38.5 cycles
+   * - Gathered bytes
+     - 29.5 B a cycle
+     - 0.013 gathered packets a cycle of 2,272 gathered bytes each
+   * - Completion beats
+     - 0.94 a cycle
+     - 72.2 beats a gathered packet, 71 full rows and about half a beat more for the partial last row of each of its 2.5 entries
+   * - Reads
+     - 0.15 a cycle
+     - About 11 reads a gathered packet, split where an entry crosses a slot
+   * - Tags in use
+     - about 150 of 512
+     - Reads a cycle times 1,000 cycles of latency
+   * - Staging in use
+     - about 8 KB of 16 KB a slice
+     - 7.4 B a cycle a slice held for 1,000 cycles, plus partial rows and slots
+   * - WR slots in use
+     - about 5 of 32 a slice
+     - A gathered WR every 308 cycles held for about 1,100 cycles, and inline WRs that leave within tens of cycles
+
+The completion port runs close to its limit of one beat a cycle. A slice needs about 8.8 KB of packets in flight at 1,000 cycles of latency, which its 32 WR slots carry as long as gathered packets average at least about 280 B. The workload's gathered packets are 512 B or more. As host latency grows, the staging pool is the first resource to run out, near 2,000 cycles by these figures, ahead of the tags. The fall of the rate in proportion to 1000 / latency that the interface allows beyond 1,000 cycles is therefore a floor.
+
+Test
+----
+
+The engine has full scan. All flops are scan flops, and the macros are not scanned. Chains hold at most 500 flops, and each chain stays in one clock domain (``core_clk`` or ``ring_clk``), so no chain needs a lockup latch. Chains are stitched by location after global placement at each level. The slice chains run straight to top-level scan ports, so ``SCAN_CHAINS`` is four times ``SLICE_SCAN_CHAINS`` plus ``TOP_SCAN_CHAINS``. The chain counts in ``tde_pkg`` (24 for a slice and 8 for the top) are provisional until the first synthesis gives the flop count of each domain at each level. Chains of one domain are then balanced in length.
+
+Every clock gate takes ``scan_en`` on its test enable, both the four slice gates at the top and the gates that synthesis infers, so that all flops shift. Scan shift runs at 100 MHz on both clock pins (mode ``shift``), and the scan ports are timed in that mode alone. Because all resets are synchronous and pass through the flop's data input, the reset pins do not disturb shift.
+
+Verification plan
+-----------------
+
+The testbench is self-checking and is written from the interface document and this specification, not from the RTL. A reference model predicts each packet from the WRs and the host memory image. The bench compares each egress beat with it byte for byte, checks order within each queue, and checks the counters that a run touches. Its host model answers each read with all its beats in ascending order and interleaves beats of different reads. A watchdog ends any run that stops making progress, and the runs together stay under 40 seconds of simulation, because the sign-off repeats them on netlists and mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - What it checks
+     - Prints
+   * - ``workload``
+     - The sustained workload. It opens with a burst of two-beat gathered WRs to one slice, then measures the egress rate over the steady state, which must reach 31.68 bytes a cycle. Its activity gives full-load power.
+     - ``egress_bytes_per_cycle``
+   * - ``latency``
+     - Inline-only WRs of 32 to 256 bytes into an idle engine whose slice clocks are stopped. Each first egress beat must come within 16 cycles of acceptance.
+     - ``inline_latency_cycles`` (the largest)
+   * - ``idle``
+     - Clocks running, no work and a quiet ring after traffic has drained and the slice gates have closed. Outputs stay idle, and its activity gives idle power, in which no SRAM enable may toggle.
+     - Cycles in the window
+   * - ``one_slice``
+     - Traffic to one slice at a quarter of line rate with three slices idle, including inline-only packets leaving while the slice takes inline WRs. Its activity gives one-slice power.
+     - Bytes a cycle of the slice
+   * - ``latency_sweep``
+     - The workload at host latencies of 1,000, 2,000 and 4,000 cycles. The rate must stay at or above 31.68 x 1000 / latency at each.
+     - Bytes a cycle at each latency
+   * - ``reset_core``
+     - A core reset alone in mid-WR, mid-packet and with reads outstanding. Late beats of earlier reads arrive after it on reused tags, including in the first cycle after it, and a WR is accepted in that first cycle. Packets after the reset carry new data, ``CPL_DROPPED`` matches the beats sent, every beat is credited and the configuration reads back unchanged.
+     - Beats dropped and credited
+   * - ``reset_ring``
+     - A ring reset alone in mid-access and in mid-traffic. Defaults return with no partial write, traffic goes on, and a frame enters in the first ring cycle after the reset.
+     - Ring accesses
+   * - ``malformed``
+     - Every malformed case, with misplaced ``work_tlast`` after beats reached the slice repeated well past 64 times. ``WR_MALFORMED`` counts them, the WRs around them are unchanged and the slice still takes a 256-byte inline WR.
+     - WRs dropped
+   * - ``config``
+     - Every register of every node through the ring: reset values, read and write, clearing writes, saturation, the status of a bad address, and an access that wakes a stopped slice within 64 ring cycles.
+     - Ring accesses
+   * - ``staging``
+     - Many queues of one slice starting 4,096-byte WRs at once, four WRs with gather lengths 1025, 1023, 1025 and 1023 on queues 0 to 3, and a queue whose limit is below its packet's slot count. Every WR drains, and ``STATUS`` shows 64 free slots afterwards.
+     - Cycles to drain
+   * - ``directed``
+     - Short cases: back-to-back short gathered packets while a one-beat read completes, packets of several short gather entries with no gap in ``egress_tvalid``, a read with ``cpl_error`` (the WR is dropped, ``WR_DROPPED`` counts it, its queue goes on), beats for free tags and beat indices past their read, and ``egress_tready`` held low.
+     - Cases passed
+
+Each run reports its progress as it goes and prints its results at the end. The ``workload`` and ``latency`` runs print their goal figures on lines that begin ``FIGURE egress_bytes_per_cycle`` and ``FIGURE inline_latency_cycles`` and end with the value. The sign-off reads them as ``bench_egress_bytes_per_cycle`` and ``bench_inline_latency_cycles``. No other run prints these two names. The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` with the first mismatch. Beyond the bench, short scripts of the project simulate a scan shift through every chain, run a four-state simulation in which no control output is unknown after reset, compare the idle and one-slice power with full load, and add the slice and top IR drops.

@@ -1,0 +1,89 @@
+Design review of the transmit data engine
+=========================================
+
+The plan was read twice by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case. Rows R1 to R8 come from the first reading and R9 to R14 from the second. R15 was found while the specification was written. The fixes are in the specification (*Transmit data engine specification*) or in the interface document (*Interface of the transmit data engine*), and the last column names the testbench run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 34 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Staging deadlock. Per-queue limits of 17 slots let the queues of a slice claim far more than its 64 slots. Five queues that each start a 4,096-byte WR and take one slot per read fill the pool between them, no WR can finish, and the slice and then dispatch stop.
+     - serious
+     - The prefetch reserves a WR's whole slot count before its first read and waits on that WR rather than passing it over. A queue that holds no slots may always reserve its head WR.
+     - ``staging``
+   * - R2
+     - Stale completions after a core reset. The tag table is cleared while about 150 reads are out, a new read reuses one of their tags, and a late beat of the old read is written into the new read's rows. The packet leaves with wrong bytes. A host that keeps its credits through the reset also sends beats that nothing takes.
+     - serious
+     - The neighbours share ``core_rst_n``, keep their ports idle during it and restart their credits from the initial grant. For 4,096 cycles after the reset the engine issues no read, and it drops, counts and credits every completion beat.
+     - ``reset_core``
+   * - R3
+     - A core reset in the middle of a WR or a packet. The next inline beat is decoded as a header, and on egress the next packet joins the cut one.
+     - moderate
+     - The neighbours share the reset and restart at a packet boundary. All ports are idle during the reset.
+     - ``reset_core``
+   * - R4
+     - Configuration was both kept and cleared by a core reset, and a reset value of 0 for the staging limit would hang every gathered WR.
+     - moderate
+     - Configuration is reset only by ``ring_rst_n``, synchronized into the core domain, and has working defaults (a staging limit of 17 slots).
+     - ``reset_core``, ``reset_ring``
+   * - R5
+     - Inline rows were read at half rate. With 16 bytes a cycle each way on the inline buffer, an inline-heavy mix leaves at 29.7 bytes a cycle against the 31.68 required.
+     - moderate
+     - Sequencer reads have priority at a row a cycle, and intake writes wait in the intake buffer, paced by the beat credits in dispatch.
+     - ``workload``, ``one_slice``
+   * - R6
+     - A WR became ready when its last completion beat arrived, while that beat still waited in the staging write buffer. The sequencer then read the old row.
+     - moderate
+     - The outstanding-read count falls only when the last beat is written into the macro.
+     - ``directed``
+   * - R7
+     - Short gather pieces (40, 10, 14 and 448 bytes) need three rows, two of them in one bank, for one output beat, so a gap opened inside a granted packet.
+     - moderate
+     - A gathered packet is announced only when the egress FIFO holds its first four beats or all of it. A packet has at most four piece boundaries, each costing at most one cycle.
+     - ``directed``
+   * - R8
+     - The gather store takes four write cycles for a gather beat. Eight gathered WRs in a row to one slice bring 32 entry writes in 16 cycles, which dispatch's credits did not cover.
+     - moderate
+     - Dispatch holds intake-beat credits for each slice, and the intake writes entries from its buffer at one a cycle.
+     - ``workload``
+   * - R9
+     - The prefetch waited for space while reserved WRs still had reads to issue. Four 4,096-byte WRs on queues 0 to 3 with gather lengths 1025, 1023, 1025 and 1023 need 17 slots each. Three reserve 51 slots and issue one read each, the fourth finds 13 free slots and waits, and the remaining reads of the other three are never issued.
+     - serious
+     - The prefetch issues every read of a WR before it reserves for another, so no reserved WR waits on a read that cannot be issued.
+     - ``staging``
+   * - R10
+     - The four-beat pre-fill broke the 16-cycle bound for inline packets above 96 bytes. The fourth beat of a 256-byte inline packet reached the egress FIFO three cycles after the first. That gave 17 cycles before counting the request and grant between slice and top, which the budget left out.
+     - moderate
+     - An inline-only packet is announced right after the pick, because its rows follow at one a cycle. The latency budget now includes the announcement and the pull, and reaches ``egress_tvalid`` in 15 cycles.
+     - ``latency``
+   * - R11
+     - A WR dropped for a misplaced ``work_tlast`` after some of its beats reached the slice kept its WR slot and inline rows. Eight such WRs took all 64 rows, and the next inline WR for that slice blocked the work stream of all four slices.
+     - serious
+     - Dispatch sends an abort beat, and the slice discards the partial WR and returns its slot and rows.
+     - ``malformed``
+   * - R12
+     - Completions in the first cycles after ``core_rst_n`` rises arrived while the router was still held in reset behind the synchronizer. They were neither counted nor credited, and the host interface stayed short of those credits until the next reset.
+     - moderate
+     - The completion port's first register, the credit return and a count of beats awaiting their drop count are kept out of the synchronized core reset.
+     - ``reset_core``
+   * - R13
+     - A host read that timed out. If the host interface abandoned it, the WR's read count never reached zero, and its queue, then the slice's WR slots and then the work stream stopped. If it returned filler beats, the filler left as payload.
+     - serious
+     - Every accepted read must be answered with all its beats, and ``cpl_error`` marks a failed read. The WR is dropped, counted in ``WR_DROPPED`` and its resources are released.
+     - ``directed``
+   * - R14
+     - The order of beats within one read was open. If beat 7 of a read came before beat 6, the router freed the tag on beat 7 and the WR could leave with a stale row, while beat 6 was dropped or written into another read's row.
+     - serious
+     - Settled in the interface: beats of one read arrive in ascending ``cpl_beat`` order, as a PCIe host returns the completions of one read request in address order.
+     - ``workload``
+   * - R15
+     - With a four-beat intake buffer, the intake credit loop between slice and dispatch (about six cycles through the registered spine) let only about four beats reach a slice in six cycles. A 256-byte inline WR would first leave about 25 cycles after acceptance.
+     - moderate
+     - The intake buffer holds eight beats.
+     - ``latency``
