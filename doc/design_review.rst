@@ -45,7 +45,7 @@ The plan was read twice by reviewers who had no part in it and had only the requ
    * - R7
      - Short gather pieces (40, 10, 14 and 448 bytes) need three rows, two of them in one bank, for one output beat, so a gap opened inside a granted packet.
      - moderate
-     - A gathered packet is announced only when the egress FIFO holds its first four beats or all of it. A packet has at most four piece boundaries, each costing at most one cycle.
+     - A slice sends the first beat of a gathered packet only when its egress FIFO holds the packet's first four beats or all of it. A packet has at most four piece boundaries, each costing at most one cycle.
      - ``directed``
    * - R8
      - The gather store takes four write cycles for a gather beat. Eight gathered WRs in a row to one slice bring 32 entry writes in 16 cycles, which dispatch's credits did not cover.
@@ -60,7 +60,7 @@ The plan was read twice by reviewers who had no part in it and had only the requ
    * - R10
      - The four-beat pre-fill broke the 16-cycle bound for inline packets above 96 bytes. The fourth beat of a 256-byte inline packet reached the egress FIFO three cycles after the first. That gave 17 cycles before counting the request and grant between slice and top, which the budget left out.
      - moderate
-     - An inline-only packet is announced right after the pick, because its rows follow at one a cycle. The latency budget now includes the announcement and the pull, and reaches ``egress_tvalid`` in 15 cycles.
+     - An inline-only packet's first beat leaves the slice at once, because its rows follow at one a cycle. The latency budget now includes the hand-off to the top and its buffer, and reaches ``egress_tvalid`` in 15 cycles.
      - ``latency``
    * - R11
      - A WR dropped for a misplaced ``work_tlast`` after some of its beats reached the slice kept its WR slot and inline rows. Eight such WRs took all 64 rows, and the next inline WR for that slice blocked the work stream of all four slices.
@@ -87,3 +87,8 @@ The plan was read twice by reviewers who had no part in it and had only the requ
      - moderate
      - The intake buffer holds eight beats.
      - ``latency``
+   * - R16
+     - Beats pulled from a slice at a fixed latency. Completion writes to one slice at more than about half a beat a cycle, which a host may send, take bank cycles from the sequencer, the egress FIFO runs dry in mid-packet, and a pull finds no beat. The top then sends a wrong beat.
+     - serious
+     - Slices push beats against credits into a six-beat buffer for each slice at the top. A late beat leaves a gap and never a wrong beat.
+     - ``directed``

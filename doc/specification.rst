@@ -56,7 +56,7 @@ A WR moves through the engine in these steps.
 5. **Completion router** (top) reads the tag context for each beat, computes the staging row, and broadcasts the beat along the spine with the target slice's valid. On the last beat of a read it frees the tag. The slice writes the beat through its staging write buffer and counts the WR's outstanding reads down only when the last beat is in the macro.
 6. **Queue arbiter** (slice): a WR is ready once its inline rows are written and all its reads have completed. The arbiter picks one ready queue a cycle by deficit-weighted round robin.
 7. **Transmit sequencer and byte merge** (slice) read the inline piece and then each gather piece row by row, and shift each piece to the running packet offset. The result goes into the six-beat egress FIFO.
-8. **Egress arbiter** (top) grants whole packets among the slices by weighted round robin and pulls their beats into a short output FIFO that drives ``egress_*``.
+8. **Egress arbiter** (top) keeps a six-beat buffer for each slice, filled by the slice against credits, and grants whole packets among the slices by weighted round robin. The granted buffer drains through the spine into the output registers that drive ``egress_*``.
 
 Staging layout
 ~~~~~~~~~~~~~~
@@ -82,10 +82,10 @@ Transmit sequencer and byte merge
 
 The sequencer turns a picked WR into a stream of rows, each with its count of valid bytes (32, or less on the last row of a piece). It reads up to two rows a cycle: inline rows one a cycle, and staging rows two a cycle from the two banks. The merge network keeps a carry of fewer than 32 bytes and appends one or two rows at a time: the second row joins only when the carry and the first row together hold fewer than 32 bytes. Whenever 32 bytes or the packet's last bytes are present, it writes one beat to the egress FIFO. A packet has at most five pieces, so at most four piece boundaries, and each can cost at most one cycle without output.
 
-Egress announcement
-~~~~~~~~~~~~~~~~~~~
+Egress hand-off
+~~~~~~~~~~~~~~~
 
-A slice announces each packet to the top when the egress FIFO holds its first four beats or all of it. An inline-only packet is announced right after the pick, at the cycle that makes its first beat reach the FIFO before the first pull can arrive, because inline rows follow at one a cycle with no boundary. After an announcement the slice delivers one beat per pull without a gap.
+A slice pushes beats from its egress FIFO to its buffer at the top, one a cycle against credits. It holds back the first beat of a packet until the FIFO holds the packet's first four beats or all of it, so the packet then follows at a beat a cycle as a rule. An inline-only packet's first beat goes at once, because inline rows follow at one a cycle with no boundary. A beat that comes late, for example when completion writes take the banks for many cycles in a row, only leaves a gap in the packet and never corrupts it.
 
 Slice ports
 -----------
@@ -152,18 +152,14 @@ All slice ports sit on the south edge of the slice. Every output of the slice co
      - in
      - 9, 5, 1, 1, 256
      - Its physical staging row, WR slot, last beat of its read, error flag and data; shared by all slices
-   * - ``eg_announce``, ``eg_announce_beats``
-     - out
-     - 1, 8
-     - Pulse: the next packet is ready, with its beat count 1 to 128
-   * - ``eg_pull``
+   * - ``eg_credit``
      - in
      - 1
-     - Pulse: send the next beat
+     - Pulse: one beat left the slice's buffer at the top. The slice starts with ``EGRESS_CREDITS`` (6).
    * - ``eg_valid``, ``eg_data``, ``eg_keep``, ``eg_last``, ``eg_user``
      - out
      - 1, 256, 32, 1, 16
-     - One egress beat, two cycles after its pull; zero when not valid
+     - One egress beat, against one credit; zero when not valid
    * - ``busy``
      - out
      - 1
@@ -181,7 +177,7 @@ Rules of the slice contract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Beats reach a slice in WR order. A WR's beats are header, gather beat if any, inline beats, with ``wr_last`` on the last; or the same cut short by an abort beat, which carries ``wr_last``.
-- The top pulls at most one beat a cycle in all, and pulls exactly the announced number of beats from a slice for each of its announcements, in order. A pull in cycle ``t`` at the slice pin produces ``eg_valid`` with the beat in cycle ``t + 2``. The slice asserts that every pull finds its beat.
+- Beats of a packet follow each other in order, with ``eg_last`` on the last. The slice sends a beat only while it holds a credit, and the top returns a credit for each beat that leaves its buffer for the slice.
 - Completion beats come at most one a cycle, with no backpressure.
 - The slice raises ``busy`` while it holds any WR slot, intake beat, egress beat or ring access, and for a cycle after.
 
@@ -203,7 +199,7 @@ The completion port's first register, the credit return and a count of beats awa
 Egress arbiter
 ~~~~~~~~~~~~~~
 
-The egress arbiter keeps, for each slice, a short queue of announced packet lengths. It grants one packet at a time by weighted round robin, chooses the next packet during the current one's last pull, and pulls beats only while its output FIFO has room for all beats in flight. Beats from the slice above and the slice below a point of the spine are merged before they run along it.
+The egress arbiter keeps a six-beat buffer for each slice and returns a credit for each beat that leaves it. It grants a slice whose buffer holds the first beat of a packet, by weighted round robin per packet, and holds the grant until the packet's last beat. It chooses the next packet during the current one's last beat, so packets follow without a gap when the next one is waiting. The buffers of the slice above and the slice below a point of the spine share one bus along it, selected by the grant. The output stage is a two-entry skid buffer, so ``egress_tready`` only drives flops.
 
 Clocks and resets
 -----------------
@@ -236,16 +232,14 @@ Cycle 0 is the cycle in which an inline-only WR's last beat moves on the work po
      - WR ready
    * - 7
      - Pick
-   * - 9
-     - Announcement at the slice pin
-   * - 10
-     - Announcement registered at the top
    * - 11
-     - First pull at the slice pin
-   * - 13
+     - First beat in the slice's egress FIFO
+   * - 12
      - First beat at the slice pin
+   * - 13
+     - First beat in the slice's buffer at the top, granted
    * - 14
-     - Beat merged in the spine
+     - Beat on the spine bus
    * - 15
      - ``egress_tvalid``
 
@@ -350,7 +344,7 @@ The spine's height is set by its horizontal wires, not by its cells. The top's 1
    * - Intake, slot and row credits of slices 1 and 3
      - west
      - 6
-   * - Read credits and resets to slices 1 and 3, pulls to slices 0 and 2
+   * - Read and egress credits and resets to slices 1 and 3
      - both
      - 10
    * - Ring hops between slices
