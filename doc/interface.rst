@@ -226,7 +226,7 @@ An inline-only WR (gather count 0) into an engine with no other traffic produces
 Throughput
 ~~~~~~~~~~
 
-On the sustained workload of the specification, with host latency of at most 1,000 cycles and ``egress_tready`` always high, the engine sends at least 31.68 bytes a cycle averaged over the steady state. With longer host latency the rate falls about in proportion to ``1000 / latency``.
+On the sustained workload of the specification, with host latency of at most 1,000 cycles and ``egress_tready`` always high, the engine sends at least 31.68 bytes a cycle averaged over the steady state. With longer host latency the rate may fall, but not below 31.68 bytes a cycle times ``1000 / latency``.
 
 Configuration ring
 ------------------

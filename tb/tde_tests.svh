@@ -1,0 +1,758 @@
+// Tests of the transmit data engine
+
+task automatic run_test();
+  case (test_name)
+    "workload": test_workload();
+    "latency": test_latency();
+    "idle": test_idle();
+    "one_slice": test_one_slice();
+    "slow_host": test_slow_host();
+    "reset_core": test_reset_core();
+    "reset_ring": test_reset_ring();
+    "faults": test_faults();
+    "config": test_config();
+    "staging": test_staging();
+    "merge": test_merge();
+    "backpressure": test_backpressure();
+    default: fail($sformatf("unknown test %s", test_name));
+  endcase
+endtask
+
+// Egress rate over a window of the running traffic
+task automatic measure_rate(longint warmup, longint window, output real rate, output real from_ns, output real to_ns);
+  longint bytes;
+  wait_cycles(warmup);
+  bytes = egress_bytes;
+  from_ns = $realtime;
+  wait_cycles(window);
+  to_ns = $realtime;
+  rate = real'(egress_bytes - bytes) / real'(window);
+endtask
+
+// Sustained workload at full rate
+task automatic test_workload();
+  int lengths [4];
+  int count;
+  real rate;
+  real from_ns;
+  real to_ns;
+  real floor;
+  longint window;
+  watchdog_cycles = 60000;
+  window = 12000;
+  void'($value$plusargs("window=%d", window));
+
+  // Queue a burst of two-beat gathered WRs to one slice
+  $display("workload: 16 two-beat gathered WRs to slice 1, then all 128 queues");
+  for (int i = 0; i < 16; i++) begin
+    count = random.range(1, 4);
+    generator.split(32 * random.range(16, 64), count, lengths);
+    send(gather_request(QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), 0, count, lengths));
+  end
+  wait_until_sent(5000);
+  $display("workload: burst accepted with %0d stall cycles on the work port", work_stall_cycles);
+
+  // Run the mix and measure after the drain window and the host latency
+  feed(CPL_DRAIN_CYCLES + 2500 + window, -1);
+  measure_rate(CPL_DRAIN_CYCLES + 2500, window, rate, from_ns, to_ns);
+  $display("FIGURE egress_bytes_per_cycle %0.3f", rate);
+  $display("FIGURE power_from_ns %0.1f", from_ns);
+  $display("FIGURE power_to_ns %0.1f", to_ns);
+  floor = 31.68;
+  if (injecting("throughput")) begin
+    floor = 40.0;
+  end
+  if (rate < floor) begin
+    fail($sformatf("egress rate %0.3f bytes a cycle, below %0.2f", rate, floor));
+  end
+  end_checks();
+endtask
+
+// Inline-only latency into an idle engine and a stopped slice
+task automatic test_latency();
+  int sizes [$];
+  int worst;
+  int limit;
+  int latency;
+  int gap;
+  WorkRequest request;
+  watchdog_cycles = 40000;
+  sizes = '{1, 32, 33, 64, 96, 128, 160, 192, 224, 255, 256};
+  worst = 0;
+  limit = 16;
+  if (injecting("latency")) begin
+    limit = 8;
+  end
+  for (int s = 0; s < SLICES; s++) begin
+    for (int round = 0; round < 2; round++) begin
+      foreach (sizes[i]) begin
+        gap = round == 0 ? 4 : 100;
+        wait_cycles(gap);
+        request = inline_request(s * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), sizes[i]);
+        send(request);
+        wait_drained(2000);
+        latency = int'(request.first_valid_cycle - request.accepted_cycle);
+        if (latency > worst) begin
+          worst = latency;
+        end
+        if (latency > limit) begin
+          fail($sformatf("inline WR of %0d bytes to slice %0d after %0d idle cycles: first egress_tvalid %0d cycles after acceptance",
+                         sizes[i], s, gap, latency));
+        end
+      end
+      $display("latency: slice %0d, %s, worst so far %0d cycles", s, round == 0 ? "clock running" : "clock stopped", worst);
+    end
+  end
+  $display("FIGURE inline_latency_cycles %0d", worst);
+  end_checks();
+endtask
+
+// Clocks running, no work and a quiet ring
+task automatic test_idle();
+  real from_ns;
+  watchdog_cycles = 30000;
+  for (int i = 0; i < 8; i++) begin
+    send(inline_request(random.below(QUEUES), 32 * random.range(1, 8)));
+  end
+  wait_drained(2000);
+  check_counters();
+  wait_cycles(200);
+  $display("idle: power window starts");
+  from_ns = $realtime;
+  quiet_window = 1'b1;
+  wait_cycles(5000);
+  quiet_window = 1'b0;
+  $display("FIGURE power_from_ns %0.1f", from_ns);
+  $display("FIGURE power_to_ns %0.1f", $realtime);
+  end_checks();
+endtask
+
+// One slice at a quarter of line rate, three idle
+task automatic test_one_slice();
+  real rate;
+  real from_ns;
+  real to_ns;
+  real low;
+  watchdog_cycles = 40000;
+  wait_cycles(core_reset_end + CPL_DRAIN_CYCLES - cycle);
+  work_rate = 8.0;
+  work_tokens = 0.0;
+  feed(2000 + 10000, 0);
+  measure_rate(2000, 10000, rate, from_ns, to_ns);
+  $display("FIGURE one_slice_bytes_per_cycle %0.3f", rate);
+  $display("FIGURE power_from_ns %0.1f", from_ns);
+  $display("FIGURE power_to_ns %0.1f", to_ns);
+  low = injecting("band") ? 8.5 : 7.0;
+  if (rate < low || rate > 9.0) begin
+    fail($sformatf("slice 0 sent %0.3f bytes a cycle against 8 offered", rate));
+  end
+  work_rate = 0.0;
+  end_checks();
+endtask
+
+// Host latency of 2,000 cycles
+task automatic test_slow_host();
+  real rate;
+  real from_ns;
+  real to_ns;
+  real expected;
+  watchdog_cycles = 60000;
+  latency_low = 2000;
+  latency_high = 2000;
+  feed(CPL_DRAIN_CYCLES + 5000 + 10000, -1);
+  measure_rate(CPL_DRAIN_CYCLES + 5000, 10000, rate, from_ns, to_ns);
+  $display("FIGURE slow_host_bytes_per_cycle %0.3f", rate);
+  expected = 31.68 * 1000.0 / 2000.0;
+  if (injecting("band")) begin
+    expected = 2.0 * rate;
+  end
+  if (rate < expected) begin
+    fail($sformatf("egress rate %0.3f bytes a cycle at 2,000 cycles host latency, below the floor of %0.2f", rate, expected));
+  end
+  end_checks();
+endtask
+
+// Core reset alone in mid-traffic
+task automatic test_reset_core();
+  WorkRequest gathered;
+  WorkRequest first_inline;
+  int lengths [4];
+  longint start;
+  watchdog_cycles = 60000;
+  latency_low = 300;
+  latency_high = 600;
+
+  // Set configuration that the reset must keep
+  ring_write(2, 'h003, 16'h0005);
+  ring_write(3, 'h047, 16'h0009);
+  ring_write(0, 'h007, 16'h0006);
+
+  // Run traffic until reads are open, a WR is half sent and a packet is half out
+  feed(30000, -1);
+  wait_cycles(CPL_DRAIN_CYCLES + 1500);
+  lengths = '{300, 200, 0, 0};
+  gathered = gather_request(random.below(QUEUES), 16, 2, lengths);
+  first_inline = inline_request(random.below(QUEUES), 64);
+  after_reset_queue.push_back(gathered);
+  after_reset_queue.push_back(first_inline);
+  reset_noise = 1'b1;
+  reset_when_busy = 1'b1;
+  start = cycle;
+  while (reset_when_busy && cycle - start < 5000) begin
+    @(posedge core_clk);
+  end
+  if (reset_when_busy) begin
+    fail("traffic never had reads open, a WR half sent and a packet half out at once");
+    reset_when_busy = 1'b0;
+    return;
+  end
+  while (!core_rst_n || core_reset_left > 0) begin
+    @(posedge core_clk);
+  end
+  reset_noise = 1'b0;
+  $display("reset_core: out of reset at cycle %0d, %0d stale reads to answer", core_reset_end, ready_reads.size());
+
+  // The inline WR flows at once, the gathered one after the drain window
+  while (first_inline.first_valid_cycle < 0 && cycle - core_reset_end < 300) begin
+    @(posedge core_clk);
+  end
+  if (first_inline.first_valid_cycle < 0 || injecting("after_reset")) begin
+    fail("inline WR sent after the core reset did not leave within 300 cycles");
+  end
+  wait_cycles(core_reset_end + CPL_DRAIN_CYCLES + 200 - cycle);
+  if (ready_reads.size() > 0) begin
+    fail($sformatf("%0d stale reads not answered within the drain window", ready_reads.size()));
+  end
+  $display("reset_core: %0d stale beats sent after the reset, %0d tags of them reused since", stale_beats_sent,
+           stale_tags_reused);
+  ring_check(0, 'h011);
+  ring_check(2, 'h003);
+  ring_check(3, 'h047);
+  ring_check(0, 'h007);
+  wait_drained(4000);
+
+  // Carry on with traffic
+  feed(4000, -1);
+  end_checks();
+  $display("reset_core: %0d post-reset reads used tags of stale reads", stale_tags_reused);
+endtask
+
+// Ring reset alone in mid-access
+task automatic test_reset_ring();
+  int node;
+  int address;
+  logic [15:0] data;
+  logic [15:0] out0;
+  logic [15:0] out1;
+  logic [15:0] out2;
+  longint start;
+  int epoch;
+  watchdog_cycles = 80000;
+  latency_low = 100;
+  latency_high = 300;
+  feed(70000, -1);
+  ring_write(1, 'h001, 16'h0009);
+  ring_write(2, 'h042, 16'h0003);
+  ring_write(0, 'h006, 16'h0007);
+
+  for (int offset = 0; offset < 20; offset++) begin
+    node = offset % 5;
+    address = node == 0 ? 'h004 + offset % 4 : (offset % 2 == 1 ? offset : 'h040 + offset);
+    data = node == 0 ? 16'h000B : 16'h0023;
+
+    // Start a write and reset the ring while it is in flight
+    while (ring_busy || !ring_rst_n) begin
+      @(posedge ring_clk);
+    end
+    ring_busy = 1'b1;
+    ring_frames.delete();
+    ring_expected = 1;
+    ring_tx.push_back({1'b1, 3'(node), 12'(address)});
+    ring_tx.push_back(data);
+    ring_tx.push_back(16'h0000);
+    wait_ring_cycles(offset + 1);
+    ring_reset_left = 8 + offset % 3;
+    while (ring_rst_n) begin
+      @(posedge ring_clk);
+    end
+
+    // Read the register back in the first ring cycle after the reset
+    epoch = ring_epoch;
+    ring_frames.delete();
+    ring_expected = 1;
+    ring_tx.push_back({1'b0, 3'(node), 12'(address)});
+    ring_tx.push_back(16'(random.next()));
+    ring_tx.push_back(16'h0000);
+    start = ring_cycle;
+    if (injecting("ring_deaf")) begin
+      start -= RING_TIMEOUT;
+    end
+    while (ring_frames.size() < RING_WORDS && ring_cycle - start < RING_TIMEOUT) begin
+      @(posedge ring_clk);
+    end
+    if (ring_frames.size() < RING_WORDS) begin
+      fail($sformatf("read sent in the first ring cycle after a ring reset did not come out (node %0d address %h)",
+                     node, address));
+      ring_tx.delete();
+      ring_expected = 0;
+    end else begin
+      out0 = ring_frames[0];
+      out1 = ring_frames[1];
+      out2 = ring_frames[2];
+      check_access(1'b0, node, address, 16'h0, out0, out1, out2);
+      if (out1 !== register_expected(node, address) || (offset == 7 && injecting("register"))) begin
+        fail($sformatf("node %0d register %h reads %h after a ring reset %0d ring cycles into a write of %h, expected %h",
+                       node, address, out1, offset, data, register_expected(node, address)));
+      end
+    end
+    ring_busy = 1'b0;
+  end
+  $display("reset_ring: 20 ring resets done, checking defaults");
+
+  // Every configuration register is back at its default
+  for (int s = 0; s < SLICES; s++) begin
+    ring_check(0, 'h004 + s);
+  end
+  ring_check(1, 'h001);
+  ring_check(2, 'h042);
+  for (int i = 0; i < 6; i++) begin
+    ring_check(1 + random.below(SLICES), random.below(2) * 'h040 + random.below(QUEUES_PER_SLICE));
+  end
+  feeding = 1'b0;
+  end_checks();
+endtask
+
+// Malformed WR of one kind on a queue
+function automatic WorkRequest malformed_request(int kind, int global_queue);
+  WorkRequest request;
+  request = generator.malformed(kind, global_queue);
+  if (injecting("malformed_kind")) begin
+    request = generator.inline_only(global_queue, 32);
+  end
+  if (!request.malformed) begin
+    fail($sformatf("model judged malformed kind %0d well formed", kind));
+  end
+  return request;
+endfunction
+
+// Malformed WRs, stray completions and failed reads
+task automatic test_faults();
+  int queue;
+  int slice;
+  StrayBeat stray;
+  HostRead read;
+  watchdog_cycles = 60000;
+  latency_low = 50;
+  latency_high = 200;
+
+  // Send each kind of malformed WR between good WRs of its queue
+  for (int round = 0; round < 3; round++) begin
+    for (int kind = 0; kind < 12; kind++) begin
+      queue = random.below(QUEUES);
+      send(workload_request(queue / QUEUES_PER_SLICE));
+      send(inline_request(queue, random.range(1, 256)));
+      send(malformed_request(kind, queue));
+      send(inline_request(queue, random.range(1, 256)));
+    end
+  end
+  wait_until_sent(20000);
+  $display("faults: 36 malformed WRs sent");
+
+  // Cut ten long inline WRs short after beats reached one slice
+  for (int i = 0; i < 10; i++) begin
+    send(malformed_request(9, 2 * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE)));
+    work_queue[work_queue.size() - 1].tlast_beat = 7;
+    work_queue[work_queue.size() - 1].build(random);
+  end
+  for (int i = 0; i < 40; i++) begin
+    send(inline_request(2 * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), 256));
+  end
+  wait_drained(20000);
+  check_counters();
+  $display("faults: slice 2 took 40 long inline WRs after 10 cut short");
+
+  // Send stray completions while traffic runs
+  feed(4000, -1);
+  for (int i = 0; i < 40; i++) begin
+    wait_cycles(80);
+    stray = new();
+    stray.target = null;
+    stray.tag = free_tag(random);
+    stray.beat = random.below(8);
+    stray_beats.push_back(stray);
+    read = null;
+    foreach (ready_reads[j]) begin
+      if (ready_reads[j].beats < 8 && !ready_reads[j].stale && ready_reads[j].next_beat < ready_reads[j].beats - 1) begin
+        read = ready_reads[j];
+      end
+    end
+    if (read != null) begin
+      stray = new();
+      stray.target = read;
+      stray.tag = read.tag;
+      stray.beat = random.range(read.beats, 7);
+      stray_beats.push_back(stray);
+    end
+  end
+  wait_drained(20000);
+  $display("faults: %0d stray completion beats sent", stray_beats_sent);
+  check_counters();
+
+  // Fail some reads
+  error_percent = 4;
+  feed(4000, -1);
+  wait_cycles(4000);
+  error_percent = 0;
+  wait_drained(20000);
+  $display("faults: WRs dropped for failed reads %0d %0d %0d %0d", counters.wr_dropped[0], counters.wr_dropped[1],
+           counters.wr_dropped[2], counters.wr_dropped[3]);
+  feed(1000, -1);
+  end_checks();
+endtask
+
+// A counter cleared while counting holds the events from the clear on, give or take its pipeline
+function automatic void check_clear(string name, logic [15:0] value, longint events [$], longint start, longint finish);
+  int lower;
+  int upper;
+  lower = 0;
+  upper = 0;
+  foreach (events[i]) begin
+    lower += events[i] > finish + 16 ? 1 : 0;
+    upper += events[i] >= start - 16 ? 1 : 0;
+  end
+  if (injecting("clear")) begin
+    upper = int'(value) - 1;
+  end
+  if (int'(value) < lower || int'(value) > upper) begin
+    fail($sformatf("%s reads %0d after a clear while counting, expected %0d to %0d", name, value, lower, upper));
+  end
+endfunction
+
+// Configuration while traffic runs, counters and register access
+task automatic test_config();
+  logic [15:0] value;
+  logic [15:0] out0;
+  logic [15:0] out1;
+  logic [15:0] out2;
+  logic [15:0] word0;
+  bit lost;
+  int node;
+  int address;
+  int bad_top [$];
+  int bad_slice [$];
+  int weights [4];
+  int pending [SLICES];
+  int run_slice;
+  int run_length;
+  int others;
+  longint packets_start;
+  longint packets_end;
+  longint malformed_start;
+  longint malformed_end;
+  string order;
+  watchdog_cycles = 80000;
+  latency_low = 200;
+  latency_high = 500;
+
+  // Read registers at their reset values
+  ring_check(0, 'h000);
+  ring_check(0, 'h001);
+  for (int s = 0; s < SLICES; s++) begin
+    ring_check(0, 'h004 + s);
+  end
+  check_counters();
+  for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+    ring_check(2, q);
+    ring_check(2, 'h040 + q);
+  end
+  for (int s = 0; s < SLICES; s++) begin
+    ring_check(s + 1, 'h082);
+  end
+  $display("config: reset values read");
+
+  // Ignore writes to read-only registers and unused bits
+  ring_write(0, 'h000, 16'h1234);
+  ring_write(0, 'h001, 16'h0000);
+  ring_write(3, 'h082, 16'hFFFF);
+  ring_write(0, 'h005, 16'hFFFF);
+  ring_write(2, 'h005, 16'hFFFF);
+  ring_write(4, 'h049, 16'hFFFF);
+  ring_check(0, 'h000);
+  ring_check(0, 'h001);
+  ring_check(3, 'h082);
+  ring_check(0, 'h005);
+  ring_check(2, 'h005);
+  ring_check(4, 'h049);
+
+  // Flag addresses that are not registers
+  bad_top = '{'h002, 'h003, 'h008, 'h00F, 'h013, 'h100, 'hFFF};
+  bad_slice = '{QUEUES_PER_SLICE, 'h03F, 'h040 + QUEUES_PER_SLICE, 'h07F, 'h083, 'hFFF};
+  foreach (bad_top[i]) begin
+    ring_read(0, bad_top[i], value);
+    ring_write(0, bad_top[i], 16'h5A5A);
+  end
+  foreach (bad_slice[i]) begin
+    ring_read(1 + i % SLICES, bad_slice[i], value);
+    ring_write(1 + (i + 1) % SLICES, bad_slice[i], 16'hA5A5);
+  end
+
+  // Pass frames addressed to no node
+  for (int field = 5; field <= 7; field++) begin
+    word0 = {1'b1, 3'(field), 12'h006};
+    ring_raw(word0, 16'h000C);
+    out0 = ring_result[0];
+    out1 = ring_result[1];
+    out2 = ring_result[2];
+    if (field == 7 && injecting("ring_pass")) begin
+      out0 = ~out0;
+    end
+    if (out0 !== (field == 7 ? word0 : {1'b1, 3'(field - 5), 12'h006}) || out1 !== 16'h000C || out2 !== 16'h0000) begin
+      fail($sformatf("frame with node field %0d came out as %h %h %h", field, out0, out1, out2));
+    end
+  end
+  ring_check(0, 'h006);
+  ring_check(1, 'h006);
+
+  // Change configuration while traffic runs
+  feed(12000, -1);
+  wait_cycles(CPL_DRAIN_CYCLES);
+  for (int i = 0; i < 40; i++) begin
+    node = random.below(5);
+    if (node == 0) begin
+      address = 'h004 + random.below(4);
+    end else begin
+      address = random.below(2) * 'h040 + random.below(QUEUES_PER_SLICE);
+    end
+    ring_write(node, address, random.chance(15) ? 16'h0000 : 16'(random.next()));
+    ring_check(node, address);
+    wait_cycles(random.range(0, 100));
+  end
+  wait_drained(30000);
+  check_counters();
+  for (int s = 0; s < SLICES; s++) begin
+    ring_check(s + 1, 'h082);
+  end
+  $display("config: 40 writes while traffic ran");
+
+  // Clear counters while they count
+  for (int i = 0; i < 600; i++) begin
+    if (i % 6 == 5) begin
+      send(malformed_request(5, random.below(QUEUES)));
+    end else begin
+      send(inline_request(random.below(QUEUES), 32));
+    end
+  end
+  wait_cycles(300);
+  egress_last_cycles.delete();
+  malformed_cycles.delete();
+  ring_write(0, 'h012, 16'h0000);
+  packets_start = ring_frame_core_start;
+  packets_end = ring_frame_core_end;
+  ring_write(0, 'h010, 16'h0000);
+  malformed_start = ring_frame_core_start;
+  malformed_end = ring_frame_core_end;
+  wait_drained(10000);
+  ring_read(0, 'h012, value);
+  check_clear("PACKETS_OUT", value, egress_last_cycles, packets_start, packets_end);
+  counters.packets_out = int'(value);
+  ring_read(0, 'h010, value);
+  check_clear("WR_MALFORMED", value, malformed_cycles, malformed_start, malformed_end);
+  counters.wr_malformed = int'(value);
+  $display("config: PACKETS_OUT %0d and WR_MALFORMED %0d after clears while counting", counters.packets_out, value);
+  check_counters();
+
+  // Weighted round robin among slices
+  weights = '{3, 1, 0, 4};
+  for (int s = 0; s < SLICES; s++) begin
+    ring_write(0, 'h004 + s, 16'(weights[s]));
+    pending[s] = 12;
+  end
+  egress_hold = 1'b1;
+  for (int i = 0; i < 12; i++) begin
+    for (int s = 0; s < SLICES; s++) begin
+      send(inline_request(s * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), 32));
+    end
+  end
+  wait_until_sent(5000);
+  wait_cycles(300);
+  egress_slice_log.delete();
+  log_egress = 1'b1;
+  egress_hold = 1'b0;
+  wait_drained(5000);
+  log_egress = 1'b0;
+  run_slice = -1;
+  run_length = 0;
+  order = "";
+  foreach (egress_slice_log[i]) begin
+    others = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != egress_slice_log[i]) begin
+        others += pending[s];
+      end
+    end
+    if (egress_slice_log[i] == run_slice) begin
+      run_length++;
+    end else begin
+      run_slice = egress_slice_log[i];
+      run_length = 1;
+    end
+    if (run_length > registers.weight(run_slice) - (injecting("weight") ? 1 : 0) && others > 0) begin
+      fail($sformatf("slice %0d sent %0d packets in a row with weight %0d while others waited", run_slice, run_length,
+                     weights[run_slice]));
+    end
+    pending[egress_slice_log[i]]--;
+    order = {order, $sformatf("%0d", egress_slice_log[i])};
+  end
+  $display("config: slice order with weights 3 1 0 4: %s", order);
+  for (int s = 0; s < SLICES; s++) begin
+    ring_write(0, 'h004 + s, 16'h0001);
+  end
+  end_checks();
+endtask
+
+// Staging deadlocks
+task automatic test_staging();
+  int lengths [4];
+  int count;
+  int inline_length;
+  watchdog_cycles = 100000;
+  latency_low = 500;
+  latency_high = 1000;
+  wait_cycles(CPL_DRAIN_CYCLES);
+
+  // Send four 4,096-byte WRs that each need 17 slots to an idle slice
+  lengths = '{1025, 1023, 1025, 1023};
+  for (int q = 0; q < 4; q++) begin
+    send(gather_request(QUEUES_PER_SLICE + q, 0, 4, lengths));
+  end
+  wait_drained(20000);
+  $display("staging: four 17-slot WRs drained from slice 1");
+
+  // Start 4,096-byte WRs on sixteen queues of one slice at once
+  for (int i = 0; i < 2; i++) begin
+    for (int q = 0; q < 16; q++) begin
+      inline_length = random.range(0, 64);
+      count = random.range(1, 4);
+      generator.split(MAX_PACKET_BYTES - inline_length, count, lengths);
+      send(gather_request(2 * QUEUES_PER_SLICE + q, inline_length, count, lengths));
+    end
+  end
+  wait_drained(40000);
+  $display("staging: 32 WRs of 4,096 bytes drained from slice 2");
+
+  // Set limits below a packet's slot count
+  ring_write(4, 'h045, 16'h0001);
+  ring_write(4, 'h046, 16'h0000);
+  ring_write(4, 'h047, 16'h0004);
+  for (int i = 0; i < 5; i++) begin
+    for (int q = 5; q <= 9; q++) begin
+      count = random.range(1, 4);
+      generator.split(i == 0 ? MAX_PACKET_BYTES : 32 * random.range(32, 128), count, lengths);
+      send(gather_request(3 * QUEUES_PER_SLICE + q, 0, count, lengths));
+    end
+  end
+  wait_drained(40000);
+  ring_check(4, 'h045);
+  ring_check(4, 'h046);
+  $display("staging: queues with staging limits 1, 0 and 4 drained");
+  end_checks();
+endtask
+
+// Short gather pieces, one-beat reads and interleaved completions
+task automatic test_merge();
+  int lengths [4];
+  int inline_length;
+  real rate;
+  longint first;
+  longint bytes;
+  watchdog_cycles = 80000;
+  latency_low = 10;
+  latency_high = 60;
+
+  // Send inline WRs to one slice during the drain window
+  for (int i = 0; i < 150; i++) begin
+    send(inline_request(3 * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), 256));
+  end
+  wait_cycles(300);
+  first = cycle;
+  bytes = egress_bytes;
+  wait_until_sent(10000);
+  rate = real'(egress_bytes - bytes) / real'(cycle - first);
+  $display("FIGURE inline_one_slice_bytes_per_cycle %0.3f", rate);
+  wait_drained(2000);
+  wait_cycles(core_reset_end + CPL_DRAIN_CYCLES + 100 - cycle);
+
+  // Send packets with several short pieces
+  lengths = '{40, 10, 14, 448};
+  for (int i = 0; i < 30; i++) begin
+    send(gather_request(random.below(QUEUES), 0, 4, lengths));
+  end
+  for (int i = 0; i < 60; i++) begin
+    lengths[0] = random.range(1, 20);
+    lengths[1] = random.range(1, 20);
+    lengths[2] = random.range(1, 20);
+    lengths[3] = random.range(100, 700);
+    send(gather_request(random.below(QUEUES), random.range(0, 40), 4, lengths));
+  end
+  for (int i = 0; i < 30; i++) begin
+    lengths[0] = random.range(1, 40);
+    lengths[1] = random.range(1, 40);
+    lengths[2] = random.range(1, 40);
+    lengths[3] = random.range(1, 40);
+    send(gather_request(random.below(QUEUES), random.range(1, 31), 4, lengths));
+  end
+  wait_drained(20000);
+  $display("merge: 120 packets of short pieces");
+
+  // Complete one-beat reads among short gathered packets of one slice
+  for (int i = 0; i < 80; i++) begin
+    lengths[0] = random.range(1, 32);
+    lengths[1] = 0;
+    lengths[2] = 0;
+    lengths[3] = 0;
+    send(gather_request(QUEUES_PER_SLICE, 0, 1, lengths));
+    for (int j = 0; j < 3; j++) begin
+      lengths[0] = random.range(8, 48);
+      lengths[1] = random.range(8, 48);
+      lengths[2] = random.range(8, 48);
+      lengths[3] = 0;
+      inline_length = random.range(0, 16);
+      send(gather_request(QUEUES_PER_SLICE + random.range(1, QUEUES_PER_SLICE - 1), inline_length, random.range(2, 3), lengths));
+    end
+  end
+  wait_drained(20000);
+  $display("merge: 80 one-beat reads among 240 short packets on slice 1");
+
+  // Interleave beats of many eight-beat reads
+  latency_low = 5;
+  latency_high = 30;
+  for (int i = 0; i < 60; i++) begin
+    lengths[0] = random.range(200, 256);
+    lengths[1] = random.range(200, 256);
+    lengths[2] = random.range(200, 256);
+    lengths[3] = random.range(200, 256);
+    send(gather_request(random.below(QUEUES), 0, 4, lengths));
+  end
+  wait_drained(20000);
+  $display("merge: 60 packets of interleaved eight-beat reads");
+  end_checks();
+endtask
+
+// Workload under back-pressure on every port
+task automatic test_backpressure();
+  watchdog_cycles = 60000;
+  latency_low = 100;
+  latency_high = 600;
+  egress_ready_percent = 60;
+  read_ready_percent = 70;
+  work_idle_percent = 20;
+  completion_percent = 85;
+  feed(CPL_DRAIN_CYCLES + 8000, -1);
+  wait_cycles(CPL_DRAIN_CYCLES + 8000);
+  wait_drained(30000);
+  egress_ready_percent = 100;
+  read_ready_percent = 100;
+  work_idle_percent = 0;
+  completion_percent = 100;
+  end_checks();
+endtask
