@@ -1,0 +1,62 @@
+# Tool commands
+
+THREADS := 8
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+TOOL_VERSIONS := $(shell for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL); do $$tool --version 2>&1 | head -1; done)
+
+# Kit libraries at the slow corner, kit cells first because the first sets the units
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS := $(foreach vt,R L,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib))
+
+# Synthesis: $(call synthesize,top,sources,black boxes,constraints,macros,resets,folder)
+synthesize = SYNTH_TOP='$(1)' SYNTH_FILES='$(abspath $(2))' SYNTH_BLACKBOXES='$(3)' SYNTH_SDC='$(abspath $(4))' \
+  SYNTH_MACROS='$(5)' SYNTH_RESETS='$(6)' SYNTH_OUT='$(abspath $(7))' SYNTH_THREADS=$(THREADS) \
+  $(SYNTH_TOOL) tools/synth.tcl > $(7)/synth.log 2>&1 || { tail -20 $(7)/synth.log; exit 1; }
+
+# Layout step: $(call layout,script,log); layout_status leaves the exit status to the caller
+layout_status = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+layout = $(layout_status) || { tail -20 $(2); exit 1; }
+
+# Layout messages that fail a constrained flow: an SDC that names objects that don't exist, or an exception that matches nothing
+define layout_warnings
+! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(1)
+endef
+
+# Equivalence of a layout with the RTL: $(call prove,top,sources,checkpoint,removed ports,clocks,resets,folder)
+# The checker refuses inputs behind a symbolic link or in its own folder, so it runs in the real folder with the inputs one below.
+# The reference holds x where the RTL leaves a value open (its findings list them), so an x of the RTL may take any value.
+define prove
+mkdir -p $(7)/proof
+$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),--lib $(lib)) $(foreach port,$(4),--remove-port $(port)) \
+  --findings $(7)/proof/findings.txt -o $(7)/proof/reference.v $(abspath $(2)) > $(7)/proof/reference.log 2>&1
+FLOW_TOP=$(1) FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_SCRIPTS=flow FLOW_INPUT=$(3) FLOW_NETLIST_OUT=$(7)/proof/netlist.v \
+  $(call layout,flow/proof_netlist.tcl,$(7)/proof/netlist.log)
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['proof/reference.v', 'proof/reference.v.boxes']" \
+  "  - ['proof/netlist.v', 'proof/reference.v.boxes']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(KIT_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
+  "mode: replace" \
+  "golden_x: dont_care" \
+  "clock_gates: as_enables" \
+  "reset: {$(subst :,: ,$(subst $(eval) ,$(comma) ,$(foreach reset,$(6),$(reset):0)))}" \
+  "reset_cycles: 2" \
+  "coarse_cells: true" \
+  "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(5),'$(clock)'))]" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: ['synth/hints']" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: 3600" \
+  "report_json: proof/report.json" \
+  "log_file: proof/proof.log" > $(7)/proof/job.yaml
+cd $(realpath $(7)) && $(EQUIV_TOOL) --config proof/job.yaml
+endef
+comma := ,
