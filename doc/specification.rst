@@ -181,6 +181,38 @@ Rules of the slice contract
 - Completion beats come at most one a cycle, with no backpressure.
 - The slice raises ``busy`` while it holds any WR slot, intake beat, egress beat or ring access, and for a cycle after.
 
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice port runs between a register of the slice and a register of the top, which sits in the spine beside the slice's port edge. A port's budget is the top's share of that path, counted from the mean clock arrival at the registers. The slice keeps the rest of the 1,000 ps cycle, less the 30 ps setup uncertainty, for the wire between its pin and its own register, which can lie anywhere on the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the top's share (ps, SS corner)
+     - Input
+     - Output
+   * - Clock to output of the top's register
+     - 80
+     -
+   * - Wire and buffer between the pin and the top's register, up to 60 um
+     - 50
+     - 50
+   * - Setup of the top's register
+     -
+     - 45
+   * - Clock skew between the top and the slice
+     - 60
+     - 60
+   * - Margin for derates and placement
+     - 60
+     - 95
+   * - Budget at the slice pin
+     - 250
+     - 250
+
+The resets ``core_rst_n`` and ``cfg_rst_n`` come from registers of the top too and take the same 250 ps, so the slice must fan them out within its share. The ring ports take 1,500 ps of the 5,000 ps ``ring_clk`` cycle each way, because ring words cross the channel between the slices without a register. Scan ports take the budget of their chain's clock in functional mode. In shift mode every port has 2,000 ps of the 10,000 ps period. Every minimum delay is 0, every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF, as at the top's pins.
+
 Top units
 ---------
 

@@ -1,0 +1,128 @@
+# Transmit data engine build
+
+include tools/tools.mk
+
+BUILD := build
+LEVELS := tde_slice tde_top
+SLICE := $(BUILD)/flow_tde_slice
+TOP := $(BUILD)/flow_tde_top
+SLICE_VIEWS := $(SLICE)/views/tde_slice.lef $(foreach role,slow typical fast,$(SLICE)/views/tde_slice.$(role).lib)
+
+# Sources
+# A level's sources come from its design file; before that file lists them, every RTL file is read.
+design_files = $(filter rtl/%,$(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))" 2>/dev/null))
+ALL_RTL := rtl/tde_pkg.sv $(filter-out rtl/tde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL := $(or $(call design_files,designs/tde_slice.json),$(filter-out rtl/tde_top.sv,$(ALL_RTL)))
+TOP_RTL := $(or $(call design_files,design.json),$(ALL_RTL))
+
+# Macros and resets of each level
+tde_slice_MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+tde_slice_RESETS := core_rst_n cfg_rst_n ring_rst_n
+tde_slice_RTL = $(SLICE_RTL)
+tde_slice_BLACKBOXES :=
+tde_top_MACROS := fakeram_256x64
+tde_top_RESETS := core_rst_n ring_rst_n
+tde_top_RTL = $(TOP_RTL)
+tde_top_BLACKBOXES := tde_slice
+MACRO_LIBS = $(foreach macro,$(tde_slice_MACROS) $(tde_top_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+
+# Rewrite an input stamp only when the inputs' contents change: $(call stamp,file,inputs,words)
+stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3) $(TOOL_VERSIONS)'; } | sha256sum > $(1).new && \
+  { cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1); }
+
+.PHONY: all synth-slice place-slice route-slice synth-top place-top route-top ci-flow equivalence-slice early check-floorplan check-top check-floorplan-fault FORCE
+all: place-slice
+
+# Synthesis
+define synthesis
+$(BUILD)/flow_$(1)/synth.inputs: FORCE
+	@$$(call stamp,$$@,$$($(1)_RTL) tools/synth.tcl constraints/$(1).func.sdc,$$($(1)_MACROS) $$($(1)_BLACKBOXES) $$($(1)_RESETS))
+$(BUILD)/flow_$(1)/synth/netlist.v: $(BUILD)/flow_$(1)/synth.inputs
+	@echo "synthesis: $(1)"
+	@rm -rf $(BUILD)/flow_$(1)/synth && mkdir -p $(BUILD)/flow_$(1)/synth
+	@$$(call synthesize,$(1),$$($(1)_RTL),$$($(1)_BLACKBOXES),constraints/$(1).func.sdc,$$($(1)_MACROS),$$($(1)_RESETS),$(BUILD)/flow_$(1)/synth)
+	@grep -h -E '^(cells|registers|area|worst slack)' $(BUILD)/flow_$(1)/synth/results.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+
+# Layout stages, each from the checkpoint before it
+STAGES := 2_1_floorplan:floorplan 2_2_scan:scan_swap 2_3_macros:macros 2_4_pins:pins 2_5_tapcells:tapcells 2_6_pdn:pdn \
+  3_1_place_skeleton:global_place 3_2_scan_stitch:scan_stitch 3_3_place:place 3_4_detail_place:detail_place \
+  4_1_clock_tree:clock_tree 5_1_global_route:global_route 5_2_detail_route:detail_route 6_1_fill:fill 6_final:final
+FLOW_COMMON := flow/load.tcl flow/clock_root.tcl
+
+define stage
+$(BUILD)/flow_$(1)/$(3).inputs: $(2) $(5) FORCE
+	@$$(call stamp,$$@,$(2) flow/$(4).tcl $(FLOW_COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc $(5),$(3) $(4))
+$(BUILD)/flow_$(1)/$(3).odb: $(BUILD)/flow_$(1)/$(3).inputs
+	@echo "layout: $(1) $(3)"
+	@mkdir -p $(BUILD)/flow_$(1)/logs $(BUILD)/flow_$(1)/reports
+	@FLOW_TOP=$(1) FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_SCRIPTS=flow FLOW_SDC=constraints/$(1).func.sdc \
+	  FLOW_INPUT=$(filter %.odb,$(2)) FLOW_NETLIST=$(filter %.v,$(2)) FLOW_OUTPUT=$$@ \
+	  FLOW_NETLIST_OUT=$(BUILD)/flow_$(1)/$(3).v FLOW_REPORTS=$(BUILD)/flow_$(1)/reports \
+	  $$(call layout,flow/$(4).tcl,$(BUILD)/flow_$(1)/logs/$(3).log)
+endef
+define stages
+$(eval previous := $(BUILD)/flow_$(1)/synth/netlist.v)
+$(foreach entry,$(STAGES),\
+  $(eval $(call stage,$(1),$(previous),$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))),$(2)))\
+  $(eval previous := $(BUILD)/flow_$(1)/$(word 1,$(subst :, ,$(entry))).odb))
+endef
+$(eval $(call stages,tde_slice,))
+$(eval $(call stages,tde_top,$(SLICE_VIEWS)))
+
+# Slice views for the top, from its latest layout, one corner a session
+$(SLICE_VIEWS) &: $(SLICE)/3_4_detail_place.odb flow/views.tcl constraints/tde_slice.func.sdc
+	@mkdir -p $(SLICE)/views
+	@for view in SS:slow TT:typical FF:fast; do \
+	  FLOW_TOP=tde_slice FLOW_SETTINGS=flow/settings/tde_slice.tcl FLOW_SCRIPTS=flow FLOW_INPUT=$< \
+	  FLOW_SDC=constraints/tde_slice.func.sdc FLOW_VIEWS=$(SLICE)/views FLOW_CORNER=$${view%%:*} FLOW_ROLE=$${view##*:} \
+	  $(call layout,flow/views.tcl,$(SLICE)/logs/views_$${view##*:}.log); done
+
+# Pictures
+%.png: %.def flow/picture.tcl
+	@PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef) $(wildcard $(SLICE)/views/tde_slice.lef)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $*.picture.log 2>&1
+	@echo "picture: $@"
+
+# Level targets
+synth-slice: $(SLICE)/synth/netlist.v
+place-slice: $(SLICE)/3_4_detail_place.odb $(SLICE)/3_4_detail_place.png
+	@tail -3 $(SLICE)/logs/3_4_detail_place.log
+route-slice: $(SLICE)/6_final.odb
+synth-top: $(TOP)/synth/netlist.v
+place-top: $(TOP)/3_4_detail_place.odb $(TOP)/3_4_detail_place.png
+	@tail -3 $(TOP)/logs/3_4_detail_place.log
+route-top: $(TOP)/6_final.odb
+
+# Layout checks on a placed level: $(call check_layout,level,checkpoint,fault case)
+check_layout = FLOW_TOP=$(1) FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_SCRIPTS=flow FLOW_INPUT=$(2) FLOW_CASE=$(3) FLOW_SDC=constraints/$(1).func.sdc \
+  FLOW_LIMITS=signoff/$(1).limits.toml FLOW_REPORTS=$(BUILD)/flow_$(1)/reports
+check-floorplan: $(SLICE)/3_3_place.odb
+	@$(call check_layout,tde_slice,$<,) $(call layout,flow/check_layout.tcl,$(SLICE)/logs/check_layout.log)
+	@grep '^check:' $(SLICE)/logs/check_layout.log
+check-top: $(TOP)/3_3_place.odb
+	@$(call check_layout,tde_top,$<,) $(call layout,flow/check_layout.tcl,$(TOP)/logs/check_layout.log)
+	@grep '^check:' $(TOP)/logs/check_layout.log
+check-floorplan-fault: $(SLICE)/3_3_place.odb
+	@if $(call check_layout,tde_slice,$<,tests/cases/slice_bad_floorplan.tcl) \
+	    $(call layout_status,flow/check_layout.tcl,$(SLICE)/logs/check_fault.log); then \
+	  echo "check: the bad floorplan passed"; exit 1; fi
+	@grep '^check: FAIL' $(SLICE)/logs/check_fault.log
+	@echo "check: the bad floorplan was caught"
+
+# Continuous integration: the slice through global placement
+ci-flow: check-floorplan check-floorplan-fault
+	@$(call layout_warnings,$(SLICE)/logs/3_3_place.log $(SLICE)/logs/check_layout.log)
+	@echo "ci-flow: passed"
+
+# Equivalence of the placed slice with its RTL
+equivalence-slice: $(SLICE)/3_3_place.odb
+	@$(call prove,tde_slice,$(SLICE_RTL),$(SLICE)/3_3_place.odb,scan_out,core_clk ring_clk,$(tde_slice_RESETS),$(SLICE))
+
+# Constraints and taps of each level before routing
+early: $(SLICE)/3_3_place.odb $(TOP)/synth/netlist.v $(SLICE_VIEWS)
+	signoff run signoff/tde_slice.toml --early $(SLICE)/3_3_place.def
+	signoff run signoff/tde_top.toml --early $(if $(wildcard $(TOP)/3_3_place.def),$(TOP)/3_3_place.def,$(TOP)/synth/netlist.v)
+
+FORCE:

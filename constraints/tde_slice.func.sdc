@@ -1,0 +1,68 @@
+# Slice constraints, functional mode
+
+# Clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The SRAMs have a typical Liberty view only, so they take twice the derate of the cells.
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# Test mode
+# Hold scan_en low, so that functional timing sees the flops' data inputs and the clock gates' enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive and load
+# The block's timing view is written without the driving cell, which would count into every arc of the view.
+if {![info exists ::block_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Clock crossings
+# core_clk and ring_clk come from unrelated sources, and the ring node crosses with a synchronized request and
+# acknowledge over held data. No clock groups are set, because they would drop the bounds below.
+# Bound ring-to-core crossings to one core_clk period, so that held data settles before its synchronized request is seen.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Bound core-to-ring crossings, the acknowledge among them, alike.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Ring-to-core crossings have no hold relation.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Nor have core-to-ring crossings.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# Work beats, completions, reads, egress and core-domain scan chains
+# Scan ports are timed in both modes; the last chain holds the ring-domain flops.
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_inputs [get_ports {core_rst_n cfg_rst_n wr_valid wr_kind* wr_last wr_data* rd_credit cpl_* eg_pull}]
+set core_outputs [get_ports {wr_beat_credit wr_slot_credit inline_row_credit rd_valid rd_addr* rd_len* rd_row* rd_wr_slot* eg_announce* eg_valid eg_data* eg_keep* eg_last eg_user* busy}]
+foreach port [get_ports scan_in*] {
+  if {[get_full_name $port] ne "scan_in\[$ring_chain\]"} { lappend core_inputs $port }
+}
+foreach port [get_ports scan_out*] {
+  if {[get_full_name $port] ne "scan_out\[$ring_chain\]"} { lappend core_outputs $port }
+}
+set_input_delay {*}$core_edge -max 250 $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max 250 $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# Configuration ring and its scan chain
+set ring_inputs [get_ports [list ring_rst_n ring_in_valid ring_in_data* "scan_in\[$ring_chain\]"]]
+set ring_outputs [get_ports [list ring_out_valid ring_out_data* "scan_out\[$ring_chain\]"]]
+set_input_delay {*}$ring_edge -max 1500 $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_output_delay {*}$ring_edge -max 1500 $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs

@@ -1,0 +1,37 @@
+# Power grid
+source $env(FLOW_SETTINGS)
+source $env(FLOW_SCRIPTS)/load.tcl
+
+# Connect supply pins
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps over the core
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
+}
+foreach {layer width spacing offset} $straps {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch [dict get $strap_pitches $layer] -offset $offset
+}
+set layers [concat [lrange $rail_layers end end] [lmap {layer width spacing offset} $straps { set layer }]]
+add_pdn_connect -grid core -layers [lrange $rail_layers 0 1]
+foreach lower [lrange $layers 0 end-1] upper [lrange $layers 1 end] {
+  add_pdn_connect -grid core -layers [list $lower $upper] {*}[expr {[dict exists $cut_pitch $upper] ? [list -cut_pitch [dict get $cut_pitch $upper]] : {}}]
+}
+
+# Join the SRAMs' M4 supply stripes from the straps above
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# Join the slices' supply pins from the straps above
+if {[info exists block_supply_layer]} {
+  set above [lindex $layers [expr {[lsearch $layers $block_supply_layer] + 1}]]
+  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells tde_slice
+  add_pdn_connect -grid blocks -layers [list $block_supply_layer $above] {*}[expr {[dict exists $cut_pitch $above] ? [list -cut_pitch [dict get $cut_pitch $above]] : {}}]
+}
+
+pdngen
+write_db $env(FLOW_OUTPUT)

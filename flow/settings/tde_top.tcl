@@ -1,0 +1,80 @@
+# Top layout settings
+
+# Design
+set macro_masters {fakeram_256x64}
+set block_lefs {build/flow_tde_slice/views/tde_slice.lef}
+set block_libs {build/flow_tde_slice/views/tde_slice.slow.lib}
+
+# Floorplan
+# The outline follows from the slices: two above and two below the spine, a plain channel between west and east.
+set core_margin 1.08
+set slice_margin 4.32
+set spine_height 60.0
+set slice_channel 10.8
+set channel_limit 12.0
+set tap_distance 25
+set min_signal_layer M2
+set min_clock_layer M4
+set max_layer M7
+
+# Macros
+# The tag-context macros stand in the spine east of the pin field, pins toward the tag allocator and router.
+set macro_orients {tde_slice {R0 MX} fakeram_256x64 {R0 MY}}
+# Rows stop 5.4 um beside a slice, so that the channel and the side margins stay plain.
+set macro_halo 2.0
+set row_halo {5.4 2.0}
+set pin_field_width 30.0
+set macro_channel 15.0
+set slice_gate_pattern {*slice_clock_control*u_gate*}
+
+# Pins
+# Host reads, completions and work requests enter on the west edge and egress leaves on the east, both within the
+# spine. Ring, scan, the ring clock and its reset use the south edge around the channel.
+set pin_layers {M3 M4 M5 M6 M7}
+set pin_sides {
+  work_* left read_* left cpl_* left core_clk left core_rst_n left
+  egress_* right
+  * bottom
+}
+set pins_west {core_clk core_rst_n work_* cpl_* read_*}
+set pins_east {egress_*}
+set pins_south {ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data* scan_en scan_in* scan_out*}
+set side_layers {left {M4 M6} right {M4 M6} bottom {M3 M5 M7}}
+set south_pin_span 80.0
+
+# Power grid
+# Straps are given as layer, width, spacing and offset in um. M9 carries the bumps at a 50 um pitch, VDD and VSS in
+# turn, and neither M8 nor M9 carries a signal.
+set rail_layers {M1 M2}
+set straps {
+  M5 0.12 0.072 0.300
+  M6 0.288 0.096 0.513
+  M7 0.544 4.856 2.0
+  M8 1.6 10.9 6.0
+  M9 1.6 48.4 25.0
+}
+set strap_pitches {M5 5.4 M6 5.4 M7 10.8 M8 25.0 M9 100.0}
+set cut_pitch {M7 0.078 M9 0.114}
+set supply_pin_layer M9
+set block_supply_layer M6
+
+# Scan
+# The top's own chains take the ports after the slices' chains; the last one holds the ring-domain flops.
+set chain_limit 500
+set chain_clocks {core_clk ring_clk}
+set sync_first_stage {*.meta$*}
+set gate_enable_buffer BUFx4_ASAP7_75t_R
+
+# Placement
+set place_density 0.50
+set clock_wire_layer M5
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# Clock tree and repair
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 30
+set hold_margin 10
+
+# Routing and fill
+set route_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
