@@ -258,7 +258,8 @@ module tde_prefetch
     if (state == LOOKUP) begin
       wr <= chosen_head;
     end
-    if ((state == LOOKUP) || (state == CHECK)) begin
+    // Resample the held count every cycle up to the check, so that it misses at most the release of the cycle before
+    if ((state == LOOKUP) || (state == MEASURE) || (state == SIZE) || (state == CHECK)) begin
       held_now <= chosen_held;
       limit_now <= chosen_limit;
     end
@@ -429,6 +430,10 @@ module tde_prefetch
         else $error("prefetch: read credit beyond the initial grant");
       assert (!((state == MEASURE) && (lookup_gather_count == 3'd0)))
         else $error("prefetch: fetch list holds an inline-only WR");
+      for (int q = 0; q < Q; q++) begin
+        assert (!(blocked[q] && (held[q] == 7'd0)))
+          else $error("prefetch: queue %0d skipped while it holds no staging slot", q);
+      end
     end
   end
 
