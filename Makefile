@@ -126,3 +126,24 @@ early: $(SLICE)/3_3_place.odb $(TOP)/synth/netlist.v $(SLICE_VIEWS)
 	signoff run signoff/tde_top.toml --early $(if $(wildcard $(TOP)/3_3_place.def),$(TOP)/3_3_place.def,$(TOP)/synth/netlist.v)
 
 FORCE:
+
+# Sign-off checks of the sources, each in a folder of its own
+SIGNOFF_OUT := $(BUILD)/signoff_runs
+bench-slice:
+	signoff run signoff/tde_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tde_slice_bench
+bench-top:
+	signoff run signoff/tde_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tde_top_bench
+mutants:
+	signoff run signoff/tde_top.toml --only mutants --out $(SIGNOFF_OUT)/tde_top_mutants
+
+# Continuous integration: every step runs, and the summary line counts them
+CI_STEPS := bench-slice bench-top mutants ci-flow equivalence-slice early
+.PHONY: ci bench-slice bench-top mutants
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

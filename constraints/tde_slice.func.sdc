@@ -46,8 +46,8 @@ set ring_edge [at_mean_arrival ring_clk]
 # Work beats, completions, reads, egress and core-domain scan chains
 # Scan ports are timed in both modes; the last chain holds the ring-domain flops.
 set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
-set core_inputs [get_ports {core_rst_n cfg_rst_n wr_valid wr_kind* wr_last wr_data* rd_credit cpl_* eg_pull}]
-set core_outputs [get_ports {wr_beat_credit wr_slot_credit inline_row_credit rd_valid rd_addr* rd_len* rd_row* rd_wr_slot* eg_announce* eg_valid eg_data* eg_keep* eg_last eg_user* busy}]
+set core_inputs [get_ports {core_rst_n cfg_rst_n wr_valid wr_kind* wr_last wr_data* rd_credit cpl_* eg_credit}]
+set core_outputs [get_ports {wr_beat_credit wr_slot_credit inline_row_credit rd_valid rd_addr* rd_len* rd_row* rd_wr_slot* eg_valid eg_data* eg_keep* eg_last eg_user* busy}]
 foreach port [get_ports scan_in*] {
   if {[get_full_name $port] ne "scan_in\[$ring_chain\]"} { lappend core_inputs $port }
 }

@@ -33,8 +33,8 @@ package tde_pkg;
   localparam int GATE_HOLD_CYCLES = 32;
 
   // Scan chains, set from the flop count of the first synthesis
-  localparam int SLICE_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int SLICE_SCAN_CHAINS = 36;
+  localparam int TOP_SCAN_CHAINS = 32;
   localparam int SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Configuration defaults

@@ -29,76 +29,211 @@ module tde_staging
 );
 
   localparam int BUFFER_BEATS = 4;
-  localparam int YIELD_BEATS = 2;
+  localparam int FORCE_BEATS = BUFFER_BEATS - 1;
+  localparam int COUNT_BITS = $clog2(BUFFER_BEATS + 1);
 
-  // Write buffer
+  // Write buffer entries
   logic [255:0]                  buffer_data [BUFFER_BEATS];
   logic [STAGING_ROW_BITS-1:0]   buffer_row [BUFFER_BEATS];
   logic [WR_SLOT_BITS-1:0]       buffer_wr_slot [BUFFER_BEATS];
+  logic [BUFFER_BEATS-1:0]       buffer_valid;
   logic [BUFFER_BEATS-1:0]       buffer_last;
   logic [BUFFER_BEATS-1:0]       buffer_error;
-  logic [1:0]                    head;
-  logic [1:0]                    tail;
-  logic [2:0]                    count;
+  logic [COUNT_BITS-1:0]         count;
 
-  // Write arbitration state
+  // Age and ordering matrices
+  // older[i][j] is set when entry i arrived before entry j. waits_for[i][j] is set
+  // when entry i holds the last beat of a read and entry j an older beat of its WR.
+  logic [BUFFER_BEATS-1:0]       older [BUFFER_BEATS];
+  logic [BUFFER_BEATS-1:0]       waits_for [BUFFER_BEATS];
+
+  // Registered write choice
+  logic [1:0]                    candidate_valid;
+  logic [1:0][BUFFER_BEATS-1:0]  candidate;
+  logic [1:0]                    candidate_first;
+  logic                          oldest_bank;
+  logic                          second_bank;
   logic                          forced;
-  logic [1:0]                    write_candidate;
+  logic                          forced_bank;
+
+  // This cycle's write
   logic [1:0]                    write_go;
   logic                          write_now;
-  logic [1:0]                    head_after;
-  logic [2:0]                    count_after;
+  logic                          oldest_go;
+  logic [BUFFER_BEATS-1:0]       written;
+
+  // Next cycle's buffer
+  logic [BUFFER_BEATS-1:0]       free_entry;
+  logic [BUFFER_BEATS-1:0]       arrive;
+  logic [BUFFER_BEATS-1:0]       arrival_waits;
+  logic [BUFFER_BEATS-1:0]       remain;
+  logic [BUFFER_BEATS-1:0]       valid_after;
+  logic [BUFFER_BEATS-1:0]       eligible_after;
+  logic [BUFFER_BEATS-1:0]       bank_after;
+  logic [BUFFER_BEATS-1:0]       older_live [BUFFER_BEATS];
+  logic [1:0][BUFFER_BEATS-1:0]  candidate_after;
+  logic [1:0]                    candidate_valid_after;
+  logic [1:0]                    candidate_first_after;
+  logic [BUFFER_BEATS-1:0]       oldest_after;
+  logic [BUFFER_BEATS-1:0]       second_after;
+  logic                          oldest_bank_after;
+  logic                          second_bank_after;
+  logic [COUNT_BITS-1:0]         count_after;
   logic                          forced_after;
-  logic                          head_after_bank;
-  logic [1:0]                    candidate_after;
+  logic                          read_one;
+  logic                          forced_bank_after;
 
   // Macro ports
   logic [1:0]                    bank_ce;
   logic [1:0][7:0]               bank_address;
-  logic [255:0]                  write_data;
+  logic [1:0][7:0]               write_address;
+  logic [1:0][255:0]             write_data;
 
-  // Choose this cycle's write
-  // With two beats held the head beat is written even if its bank is wanted. The
-  // sequencer saw that bank as blocked a cycle earlier, so it never reads it then.
+  // Write a candidate on a free bank
+  // When both banks are free only the older candidate is written, so there is at
+  // most one notice a cycle.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      write_go[bank] = write_candidate[bank] && (forced || !bank_rd_valid[bank]);
+      write_go[bank] = candidate_valid[bank] && !bank_rd_valid[bank]
+                       && (candidate_first[bank] || bank_rd_valid[1 - bank]);
     end
     write_now = |write_go;
+    oldest_go = write_go[oldest_bank];
+    written = (write_go[0] ? candidate[0] : '0) | (write_go[1] ? candidate[1] : '0);
   end
 
-  // Predict next cycle's head and forced state
+  // Place an arriving beat in the lowest free entry
   always_comb begin
-    head_after = head + {1'b0, write_now};
-    count_after = count + {2'b0, cpl_valid} - {2'b0, write_now};
-    forced_after = count_after >= 3'(YIELD_BEATS);
-    if (count - {2'b0, write_now} != 3'd0) begin
-      head_after_bank = buffer_row[head_after][0];
-    end else begin
-      head_after_bank = cpl_row[0];
+    free_entry = ~buffer_valid & (buffer_valid + 1'b1);
+    arrive = cpl_valid ? free_entry : '0;
+    for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
+      arrival_waits[entry] = cpl_last && buffer_valid[entry] && (buffer_wr_slot[entry] == cpl_wr_slot);
     end
-    candidate_after = 2'b00;
-    if (count_after != 3'd0) begin
-      candidate_after[head_after_bank] = 1'b1;
-    end
-    bank_blocked = forced_after ? candidate_after : 2'b00;
   end
 
-  // Buffer pointers and arbitration flops
+  // Find next cycle's eligible beats
+  // A last beat stays until every older beat of its WR is in the macro, so the
+  // outstanding-read count drops and an error is noticed only after the data landed.
+  always_comb begin
+    remain = buffer_valid & ~written;
+    valid_after = remain | arrive;
+    for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
+      if (arrive[entry]) begin
+        eligible_after[entry] = !(|(arrival_waits & remain));
+        bank_after[entry] = cpl_row[0];
+      end else begin
+        eligible_after[entry] = remain[entry] && !(|(waits_for[entry] & remain));
+        bank_after[entry] = buffer_row[entry][0];
+      end
+      for (int other = 0; other < BUFFER_BEATS; other++) begin
+        older_live[entry][other] = other != entry && remain[other] && (arrive[entry] || older[other][entry]);
+      end
+    end
+  end
+
+  // Pick the oldest eligible beat of each bank
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
+        candidate_after[bank][entry] = eligible_after[entry] && bank_after[entry] == 1'(bank)
+                                       && !(|(older_live[entry] & eligible_after & (bank == 0 ? ~bank_after : bank_after)));
+      end
+      candidate_valid_after[bank] = |candidate_after[bank];
+    end
+  end
+
+  // Rank the two oldest beats
+  always_comb begin
+    for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
+      logic one;
+      logic many;
+      one = 1'b0;
+      many = 1'b0;
+      for (int other = 0; other < BUFFER_BEATS; other++) begin
+        if (older_live[entry][other]) begin
+          many = many || one;
+          one = 1'b1;
+        end
+      end
+      oldest_after[entry] = valid_after[entry] && !one;
+      second_after[entry] = valid_after[entry] && one && !many;
+    end
+    second_bank_after = |(second_after & bank_after);
+  end
+
+  // Choose the bank of next cycle's forced write
+  // The forced write needs a bank with an eligible beat. A bank read alone this
+  // cycle keeps its candidate, and the sequencer wants the other bank next while it
+  // walks rows, so that bank is blocked first. Otherwise the oldest beat's bank is
+  // blocked, because the oldest beat is always eligible. Both choices come from
+  // flops and a few gates, to keep bank_blocked early in the cycle.
+  always_comb begin
+    if (count >= COUNT_BITS'(2) && oldest_go) begin
+      oldest_bank_after = second_bank;
+    end else if (count != '0 && !oldest_go) begin
+      oldest_bank_after = oldest_bank;
+    end else begin
+      oldest_bank_after = cpl_row[0];
+    end
+    count_after = count + COUNT_BITS'(cpl_valid) - COUNT_BITS'(write_now);
+    forced_after = count_after >= COUNT_BITS'(FORCE_BEATS);
+    read_one = bank_rd_valid[0] != bank_rd_valid[1];
+    if (read_one && candidate_valid[bank_rd_valid[1]]) begin
+      forced_bank_after = bank_rd_valid[1];
+    end else begin
+      forced_bank_after = oldest_bank_after;
+    end
+    bank_blocked = 2'b00;
+    bank_blocked[forced_bank_after] = forced_after;
+    for (int bank = 0; bank < 2; bank++) begin
+      candidate_first_after[bank] = candidate_valid_after[bank]
+                                    && (oldest_bank_after == 1'(bank) || !candidate_valid_after[1 - bank]);
+    end
+  end
+
+  // Buffer state and write choice
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
+      buffer_valid <= '0;
       count <= '0;
+      candidate_valid <= 2'b00;
+      candidate <= '0;
+      candidate_first <= 2'b00;
+      oldest_bank <= 1'b0;
+      second_bank <= 1'b0;
       forced <= 1'b0;
-      write_candidate <= 2'b00;
-    end else begin
-      head <= head_after;
+      forced_bank <= 1'b0;
+    end else if (cpl_valid || count != '0) begin
+      buffer_valid <= valid_after;
       count <= count_after;
+      candidate_valid <= candidate_valid_after;
+      candidate <= candidate_after;
+      candidate_first <= candidate_first_after;
+      oldest_bank <= oldest_bank_after;
+      second_bank <= second_bank_after;
       forced <= forced_after;
-      write_candidate <= candidate_after;
-      if (cpl_valid) begin
-        tail <= tail + 2'd1;
+      forced_bank <= forced_bank_after;
+    end
+  end
+
+  // Record age and ordering of an arriving beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
+        older[entry] <= '0;
+        waits_for[entry] <= '0;
+      end
+    end else if (cpl_valid) begin
+      for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
+        for (int other = 0; other < BUFFER_BEATS; other++) begin
+          if (arrive[entry]) begin
+            older[entry][other] <= 1'b0;
+            waits_for[entry][other] <= arrival_waits[other];
+          end else if (arrive[other]) begin
+            older[entry][other] <= 1'b1;
+            waits_for[entry][other] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -106,7 +241,7 @@ module tde_staging
   // Store arriving beats
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
-      if (cpl_valid && tail == 2'(entry)) begin
+      if (arrive[entry]) begin
         buffer_data[entry] <= cpl_data;
         buffer_row[entry] <= cpl_row;
         buffer_wr_slot[entry] <= cpl_wr_slot;
@@ -118,10 +253,17 @@ module tde_staging
 
   // Drive the macros
   always_comb begin
-    write_data = buffer_data[head];
     for (int bank = 0; bank < 2; bank++) begin
+      write_address[bank] = '0;
+      write_data[bank] = '0;
+      for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
+        if (candidate[bank][entry]) begin
+          write_address[bank] = write_address[bank] | buffer_row[entry][8:1];
+          write_data[bank] = write_data[bank] | buffer_data[entry];
+        end
+      end
       bank_ce[bank] = bank_rd_valid[bank] || write_go[bank];
-      bank_address[bank] = bank_rd_valid[bank] ? bank_rd_address[bank] : buffer_row[head][8:1];
+      bank_address[bank] = bank_rd_valid[bank] ? bank_rd_address[bank] : write_address[bank];
     end
   end
 
@@ -131,7 +273,7 @@ module tde_staging
       .ce    (bank_ce[bank]),
       .we    (write_go[bank]),
       .addr  (bank_address[bank]),
-      .wdata (write_data[127:0]),
+      .wdata (write_data[bank][127:0]),
       .rdata (bank_rd_data[bank][127:0])
     );
 
@@ -140,7 +282,7 @@ module tde_staging
       .ce    (bank_ce[bank]),
       .we    (write_go[bank]),
       .addr  (bank_address[bank]),
-      .wdata (write_data[255:128]),
+      .wdata (write_data[bank][255:128]),
       .rdata (bank_rd_data[bank][255:128])
     );
   end
@@ -148,22 +290,43 @@ module tde_staging
   // Report written beats
   always_comb begin
     wb_valid = write_now;
-    wb_wr_slot = buffer_wr_slot[head];
-    wb_last = write_now && buffer_last[head];
-    wb_error = write_now && buffer_error[head];
+    wb_wr_slot = '0;
+    wb_last = 1'b0;
+    wb_error = 1'b0;
+    for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
+      if (written[entry]) begin
+        wb_wr_slot = wb_wr_slot | buffer_wr_slot[entry];
+        wb_last = wb_last | buffer_last[entry];
+        wb_error = wb_error | buffer_error[entry];
+      end
+    end
   end
 
-  assign staging_busy = (count != 3'd0) || cpl_valid;
+  assign staging_busy = (count != '0) || cpl_valid;
 
-  // Check buffer bound and bank exclusion
-  // Every cycle that starts with two beats held writes one, and at most one beat
-  // arrives a cycle, so the buffer never holds more than two beats.
+  // Check the buffer bound, the forced write and the write order
+  // A cycle that starts with FORCE_BEATS beats has a bank with an eligible beat left
+  // free and writes a beat, and at most one beat arrives a cycle. The buffer therefore never
+  // holds more than FORCE_BEATS beats, and an arriving beat always finds a free entry.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (count <= 3'(YIELD_BEATS))
+      assert (count <= COUNT_BITS'(FORCE_BEATS))
         else $error("staging write buffer holds %0d beats", count);
-      assert (!(forced && |(write_candidate & bank_rd_valid)))
-        else $error("staging read collides with a forced write");
+      assert (!(cpl_valid && free_entry == '0))
+        else $error("staging write buffer overflow");
+      assert (!(forced && !(candidate_valid[forced_bank] && !bank_rd_valid[forced_bank] && write_now)))
+        else $error("staging forced write did not happen");
+      assert (count == COUNT_BITS'($countones(buffer_valid)))
+        else $error("staging write buffer count is off");
+      assert (!(|(oldest_after) && |(oldest_after & bank_after) != oldest_bank_after))
+        else $error("staging oldest bank prediction is off");
+      for (int entry = 0; entry < BUFFER_BEATS; entry++) begin
+        for (int other = 0; other < BUFFER_BEATS; other++) begin
+          assert (!(written[entry] && buffer_last[entry] && other != entry && buffer_valid[other]
+                    && older[other][entry] && buffer_wr_slot[other] == buffer_wr_slot[entry]))
+            else $error("staging last beat written before an older beat of its WR");
+        end
+      end
     end
   end
 

@@ -37,7 +37,7 @@ set pins_west {
 }
 set pins_east {
   ring_clk ring_rst_n ring_in_valid ring_in_data* ring_out_valid ring_out_data* scan_out*
-  eg_pull eg_announce eg_announce_beats* eg_valid eg_last eg_keep* eg_user* eg_data*
+  eg_credit eg_valid eg_last eg_keep* eg_user* eg_data*
 }
 
 # Power grid
