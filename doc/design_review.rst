@@ -92,3 +92,8 @@ The plan was read twice by reviewers who had no part in it and had only the requ
      - serious
      - Slices push beats against credits into a six-beat buffer for each slice at the top. A late beat leaves a gap and never a wrong beat.
      - ``directed``
+   * - R17
+     - Completion bursts against a four-beat staging write buffer. On the sustained workload, gathered packets of about 3 KB showed gaps of 1 to 11 cycles while completion beats for their slice came in 27 to 46% of cycles, because bursts filled the buffer and forced writes onto the bank the sequencer needed next.
+     - moderate
+     - The write buffer writes the oldest beat on the bank the sequencer leaves free, and holds eight beats. It writes by force only at seven.
+     - ``workload``, ``staging``

@@ -63,7 +63,7 @@ Staging layout
 
 Gathered bytes of a WR occupy a run of logical rows. Entry ``i`` starts at logical row ``R(i)``, with ``R(0) = 0`` and ``R(i+1) = R(i) + ceil(L(i) / 32)``, and byte ``j`` of the entry lies in lane ``j mod 32`` of logical row ``R(i) + j / 32``. The WR needs ``S = ceil(R(n) / 8)`` slots. Logical slot ``k`` maps to a physical slot taken from the free pool when the prefetch first writes to it, and the slots of a WR are chained in flops in logical order. A read covers rows from its start up to the end of the entry, the end of the slot or eight rows, whichever comes first, so a read never crosses a slot. The physical staging row of logical row ``r`` is ``8 * slot(r / 8) + r mod 8``.
 
-The pool is two banks, even and odd rows, each of two 256x128 macros side by side, so two consecutive rows are always in different banks and can be read in one cycle. Completion beats enter a four-beat write buffer. While the sequencer streams full rows it reads the banks in turn, so each cycle one bank is free, and the buffer writes the oldest beat whose bank the sequencer does not read. The last beat of a read is written only once no older beat of the same WR is left in the buffer, so a WR's count of outstanding reads, and its error flag, stay in order. When the buffer is about to hold three beats it blocks one bank a cycle ahead and writes by force, so it never holds more than three and completion beats never stall. A bank write and a bank read never happen in the same cycle.
+The pool is two banks, even and odd rows, each of two 256x128 macros side by side, so two consecutive rows are always in different banks and can be read in one cycle. Completion beats enter an eight-beat write buffer. While the sequencer streams full rows it reads the banks in turn, so each cycle one bank is free, and the buffer writes the oldest beat whose bank the sequencer does not read. The last beat of a read is written only once no older beat of the same WR is left in the buffer, so a WR's count of outstanding reads, and its error flag, stay in order. When the buffer is about to hold seven beats it blocks one bank a cycle ahead and writes by force, so it never holds more than seven and completion beats never stall. A bank write and a bank read never happen in the same cycle.
 
 A slot is released to the pool once the sequencer has read its last row.
 

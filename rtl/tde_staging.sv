@@ -28,7 +28,7 @@ module tde_staging
   output logic                         staging_busy
 );
 
-  localparam int BUFFER_BEATS = 4;
+  localparam int BUFFER_BEATS = 8;
   localparam int FORCE_BEATS = BUFFER_BEATS - 1;
   localparam int COUNT_BITS = $clog2(BUFFER_BEATS + 1);
 
