@@ -45,7 +45,7 @@ The plan was read twice by reviewers who had no part in it and had only the requ
    * - R7
      - Short gather pieces (40, 10, 14 and 448 bytes) need three rows, two of them in one bank, for one output beat, so a gap opened inside a granted packet.
      - moderate
-     - A slice sends the first beat of a gathered packet only when its egress FIFO holds the packet's first four beats or all of it. A packet has at most four piece boundaries, each costing at most one cycle.
+     - A slice sends the first beat of a gathered packet only when its six-beat egress FIFO is full of it or holds all of it. A packet has at most four piece boundaries, each costing at most one cycle.
      - ``directed``
    * - R8
      - The gather store takes four write cycles for a gather beat. Eight gathered WRs in a row to one slice bring 32 entry writes in 16 cycles, which dispatch's credits did not cover.
@@ -97,3 +97,8 @@ The plan was read twice by reviewers who had no part in it and had only the requ
      - moderate
      - The write buffer writes the oldest beat on the bank the sequencer leaves free, and holds eight beats. It writes by force only at seven.
      - ``workload``, ``staging``
+   * - R18
+     - Pre-fill of four beats against bank conflicts. After R17, one 3,904-byte packet in the slow-host run still had a one-cycle gap while completion beats for its slice came in 49 of 123 cycles: four beats of pre-fill cover the piece boundaries but leave nothing for the odd lost read cycle.
+     - moderate
+     - The first beat of a gathered packet waits until the egress FIFO holds six beats of it (or all of it). Inline-only packets don't wait, so the latency bound is unchanged.
+     - ``slow_host``

@@ -339,7 +339,7 @@ Resets
 
 Each reset may be asserted alone, at any time, for at least 8 cycles of its own clock.
 
-``core_rst_n`` is also the reset of the work-request source, the host interface and the packet builder. While it is low, ``work_tvalid``, ``cpl_valid`` and ``egress_tready`` are ignored, ``work_tready``, ``read_valid`` and ``egress_tvalid`` are low, and no transfer moves. Afterwards every WR, queue, tag, staging row and counter of the core domain starts empty, with ``WR_MALFORMED``, ``CPL_DROPPED``, ``PACKETS_OUT``, ``PACKETS_SENT`` and ``WR_DROPPED`` at 0, and the neighbours start their streams at a packet boundary and the host with its initial credits. Configuration registers keep their values. ``work_tready`` may be high in the first cycle after ``core_rst_n`` rises, and a WR accepted then is handled normally; an inline-only WR flows at once and a gathered one waits for the drain window to end.
+``core_rst_n`` is also the reset of the work-request source, the host interface and the packet builder. While it is low, ``work_tvalid``, ``cpl_valid`` and ``egress_tready`` are ignored, and ``work_tready``, ``read_valid`` and ``egress_tvalid`` are low from the third cycle after ``core_rst_n`` falls until the engine leaves reset. Afterwards every WR, queue, tag, staging row and counter of the core domain starts empty, with ``WR_MALFORMED``, ``CPL_DROPPED``, ``PACKETS_OUT``, ``PACKETS_SENT`` and ``WR_DROPPED`` at 0, and the neighbours start their streams at a packet boundary and the host with its initial credits. Configuration registers keep their values. ``work_tready`` may be high in the first cycle after ``core_rst_n`` rises, and a WR accepted then is handled normally; an inline-only WR flows at once and a gathered one waits for the drain window to end.
 
 ``ring_rst_n`` clears the ring stages and returns every configuration register to its reset value. A frame in the ring is lost; a write in flight has either taken effect before the reset or not at all, and is then overwritten by the reset value. Traffic goes on, under the default configuration from the cycle the reset reaches the core domain. A frame may enter in the first ring cycle after ``ring_rst_n`` rises.
 

@@ -85,7 +85,7 @@ The sequencer turns a picked WR into a stream of rows, each with its count of va
 Egress hand-off
 ~~~~~~~~~~~~~~~
 
-A slice pushes beats from its egress FIFO to its buffer at the top, one a cycle against credits. It holds back the first beat of a packet until the FIFO holds the packet's first four beats or all of it, so the packet then follows at a beat a cycle as a rule. An inline-only packet's first beat goes at once, because inline rows follow at one a cycle with no boundary. A beat that comes late, for example when completion writes take the banks for many cycles in a row, only leaves a gap in the packet and never corrupts it.
+A slice pushes beats from its egress FIFO to its buffer at the top, one a cycle against credits. It holds back the first beat of a packet until the six-beat FIFO holds six beats of the packet or all of it, so the packet then follows at a beat a cycle as a rule. An inline-only packet's first beat goes at once, because inline rows follow at one a cycle with no boundary. A beat that comes late, for example when completion writes take the banks for many cycles in a row, only leaves a gap in the packet and never corrupts it.
 
 Slice ports
 -----------

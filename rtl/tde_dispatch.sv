@@ -39,6 +39,14 @@ module tde_dispatch
     DISPATCH_SKIP
   } dispatch_state_e;
 
+  // Input register
+  logic                             port_push;
+  logic                             stage_new;
+  logic                             stage_waiting;
+  logic                             stage_valid;
+  logic [255:0]                     stage_data;
+  logic                             stage_last;
+
   // Work buffer
   logic [DISPATCH_BEATS-1:0][255:0] buffer_data;
   logic [DISPATCH_BEATS-1:0]        buffer_valid;
@@ -51,11 +59,12 @@ module tde_dispatch
   logic [POINTER_BITS-1:0]          second_pointer;
   logic [COUNT_BITS-1:0]            buffer_count;
   logic [COUNT_BITS-1:0]            buffer_count_next;
+  logic [COUNT_BITS-1:0]            occupancy;
   logic                             expect_header;
   logic                             push;
   logic                             pop;
 
-  // Header checks at the work port
+  // Header checks at the input register
   logic [8:0]                       port_inline;
   logic [2:0]                       port_gather;
   logic                             port_fields_ok;
@@ -90,7 +99,7 @@ module tde_dispatch
 
   // Head of the buffer, its decoded fields in flops
   logic [POINTER_BITS-1:0]          next_read_pointer;
-  logic                             next_head_from_port;
+  logic                             next_head_from_stage;
   logic                             head_valid;
   logic [255:0]                     head_data;
   logic                             head_last;
@@ -118,23 +127,47 @@ module tde_dispatch
   logic [1:0]                       send_kind;
   logic                             send_last;
 
-  // Check header fields as the beat arrives
-  assign port_inline = work_tdata[HDR_INLINE_LSB +: 9];
-  assign port_gather = work_tdata[HDR_GATHER_LSB +: 3];
-  assign port_fields_ok = (work_tdata[HDR_QUEUE_LSB +: 6] < 6'(QUEUES_PER_SLICE))
+  // Register the work port
+  // A beat waits here while the buffer is full. work_tready leaves room for a beat in flight, so the
+  // register is always empty or moving on when the port accepts a beat.
+  assign port_push = work_tvalid && work_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_new <= 1'b0;
+      stage_waiting <= 1'b0;
+    end else begin
+      stage_new <= port_push;
+      stage_waiting <= stage_valid && !push;
+    end
+  end
+
+  assign stage_valid = stage_new || stage_waiting;
+
+  always_ff @(posedge clk) begin
+    if (port_push) begin
+      stage_data <= work_tdata;
+      stage_last <= work_tlast;
+    end
+  end
+
+  // Check header fields as the beat enters the buffer
+  assign port_inline = stage_data[HDR_INLINE_LSB +: 9];
+  assign port_gather = stage_data[HDR_GATHER_LSB +: 3];
+  assign port_fields_ok = (stage_data[HDR_QUEUE_LSB +: 6] < 6'(QUEUES_PER_SLICE))
                           && (port_inline <= 9'(MAX_INLINE_BYTES))
                           && (port_gather <= 3'(MAX_GATHER))
                           && ((port_inline != 9'd0) || (port_gather != 3'd0));
   assign port_rows = port_inline[8:5] + {3'd0, (port_inline[4:0] != 5'd0)};
 
-  assign push = work_tvalid && work_tready;
+  assign push = stage_valid && (buffer_count != COUNT_BITS'(DISPATCH_BEATS));
 
   // Fill the buffer
   always_ff @(posedge clk) begin
     for (int i = 0; i < DISPATCH_BEATS; i++) begin
       if (push && (write_pointer == POINTER_BITS'(i))) begin
-        buffer_data[i] <= work_tdata;
-        buffer_last[i] <= work_tlast;
+        buffer_data[i] <= stage_data;
+        buffer_last[i] <= stage_last;
         buffer_header[i] <= expect_header;
         buffer_fields_ok[i] <= port_fields_ok;
         buffer_rows[i] <= port_rows;
@@ -158,6 +191,10 @@ module tde_dispatch
 
   assign buffer_count_next = buffer_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
 
+  // Count the beats held and a beat the port may move in this cycle
+  // The late pop only selects between two limits, so it stays at the end of the ready path.
+  assign occupancy = buffer_count + COUNT_BITS'(stage_valid) + COUNT_BITS'(work_tready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -168,27 +205,28 @@ module tde_dispatch
     end else begin
       if (push) begin
         write_pointer <= write_pointer + POINTER_BITS'(1);
-        expect_header <= work_tlast;
+        expect_header <= stage_last;
       end
       if (pop) begin
         read_pointer <= read_pointer + POINTER_BITS'(1);
       end
       buffer_count <= buffer_count_next;
-      work_tready <= (buffer_count_next < COUNT_BITS'(DISPATCH_BEATS));
+      work_tready <= (occupancy <= COUNT_BITS'(DISPATCH_BEATS))
+                     || (pop && (occupancy == COUNT_BITS'(DISPATCH_BEATS + 1)));
     end
   end
 
   // Decode the next head a cycle early
   // The start decision then reads flops instead of a four-way selection of the buffer.
   assign next_read_pointer = read_pointer + POINTER_BITS'(pop);
-  assign next_head_from_port = push && (write_pointer == next_read_pointer);
+  assign next_head_from_stage = push && (write_pointer == next_read_pointer);
 
   always_ff @(posedge clk) begin
-    if (next_head_from_port) begin
-      head_last <= work_tlast;
+    if (next_head_from_stage) begin
+      head_last <= stage_last;
       head_fields_ok <= port_fields_ok;
       head_rows <= port_rows;
-      head_slice <= work_tdata[HDR_SLICE_LSB +: 2];
+      head_slice <= stage_data[HDR_SLICE_LSB +: 2];
       head_gathered <= (port_gather != 3'd0);
     end else begin
       head_last <= buffer_last[next_read_pointer];
@@ -432,8 +470,12 @@ module tde_dispatch
     end
   end
 
-  // Check that the head parse agrees with the port parse
+  // Check buffer room and request boundaries
   always_ff @(posedge clk) begin
+    if (rst_n && port_push) begin
+      assert (!stage_valid || push)
+        else $error("work beat accepted while the input register holds a beat");
+    end
     if (rst_n && head_valid) begin
       assert (buffer_header[read_pointer] == (state == DISPATCH_HEADER))
         else $error("dispatch lost track of work request boundaries");

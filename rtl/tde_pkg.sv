@@ -26,7 +26,7 @@ package tde_pkg;
   localparam int DISPATCH_BEATS = 4;
   localparam int READ_CREDITS = 2;
   localparam int EGRESS_FIFO_BEATS = 6;
-  localparam int EGRESS_PREFILL_BEATS = 4;
+  localparam int EGRESS_PREFILL_BEATS = 6;
   localparam int EGRESS_CREDITS = 6;
   localparam int CPL_INITIAL_CREDITS = 16;
   localparam int CPL_DRAIN_CYCLES = 4096;

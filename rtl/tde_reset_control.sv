@@ -21,6 +21,8 @@ module tde_reset_control
   logic core_sync_n;
   logic ring_sync_n;
   logic cfg_sync_n;
+  logic core_held_n;
+  logic cfg_held_n;
 
   // Synchronize each pin in its own domain
   tde_sync #(
@@ -52,19 +54,22 @@ module tde_reset_control
   );
 
   // Register the core domain resets
+  // The top's copies assert as soon as the slices' copies but release a cycle later, together with the
+  // slices' own reset registers, so that no beat reaches a slice that is still in reset.
   always_ff @(posedge core_clk) begin
-    top_core_rst_n <= core_sync_n;
-    top_cfg_rst_n <= cfg_sync_n;
+    core_held_n <= core_sync_n;
+    cfg_held_n <= cfg_sync_n;
+    top_core_rst_n <= core_sync_n && core_held_n;
+    top_cfg_rst_n <= cfg_sync_n && cfg_held_n;
     slice_core_rst_n <= {SLICES{core_sync_n}};
     slice_cfg_rst_n <= {SLICES{cfg_sync_n}};
   end
 
-  // Register the ring resets toward the slices
+  // Register the ring resets
+  // The top node stays one ring cycle ahead of the slices, which register their copy again.
   always_ff @(posedge ring_clk) begin
+    top_ring_rst_n <= ring_sync_n;
     slice_ring_rst_n <= {SLICES{ring_sync_n}};
   end
-
-  // The top node takes the synchronizer output directly, one ring cycle ahead of the slices
-  assign top_ring_rst_n = ring_sync_n;
 
 endmodule

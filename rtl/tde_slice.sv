@@ -59,6 +59,22 @@ module tde_slice
 
   localparam int Q = QUEUES_PER_SLICE;
 
+  // Register the resets
+  // Each reset pin drives one flop ahead of its fanout tree, and the top releases its own logic a cycle
+  // later to match.
+  logic core_reset_n;
+  logic cfg_reset_n;
+  logic ring_reset_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+    cfg_reset_n <= cfg_rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_reset_n <= ring_rst_n;
+  end
+
   // Register the input ports
   logic                         work_valid;
   logic [1:0]                   work_kind;
@@ -74,7 +90,7 @@ module tde_slice
   logic                         egress_credit;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       work_valid <= 1'b0;
       read_credit <= 1'b0;
       completion_valid <= 1'b0;
@@ -248,7 +264,7 @@ module tde_slice
   // Take work beats
   tde_slice_intake u_intake (
     .clk                  (core_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_reset_n),
     .beat_valid           (work_valid),
     .beat_kind            (work_kind),
     .beat_last            (work_last),
@@ -289,7 +305,7 @@ module tde_slice
   // Hold inline rows
   tde_inline_buffer u_inline (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .write_start    (header_valid),
     .write_valid    (row_write),
     .write_data     (row_data),
@@ -321,7 +337,7 @@ module tde_slice
   // Track work requests
   tde_wr_table u_table (
     .clk                  (core_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_reset_n),
     .slot_available       (slot_available),
     .slot_candidate       (slot_candidate),
     .header_valid         (header_valid),
@@ -383,7 +399,7 @@ module tde_slice
   // Reserve staging and issue reads
   tde_prefetch u_prefetch (
     .clk                 (core_clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_reset_n),
     .fetch_waiting       (fetch_waiting),
     .fetch_head          (fetch_head),
     .fetch_pop_valid     (fetch_pop_valid),
@@ -417,7 +433,7 @@ module tde_slice
   // Pick queues
   tde_queue_arbiter u_arbiter (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_reset_n),
     .queue_ready        (queue_ready),
     .queue_head         (queue_head),
     .link_bypass        (link_bypass),
@@ -450,7 +466,7 @@ module tde_slice
   // Write completion beats into staging
   tde_staging u_staging (
     .clk             (core_clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_reset_n),
     .cpl_valid       (completion_valid),
     .cpl_last        (completion_last),
     .cpl_error       (completion_error),
@@ -471,7 +487,7 @@ module tde_slice
   // Read packets row by row
   tde_tx_sequencer u_sequencer (
     .clk                  (core_clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_reset_n),
     .pick_valid           (pick_valid),
     .seq_ready            (seq_ready),
     .pick_wr_slot         (pick_wr_slot),
@@ -519,7 +535,7 @@ module tde_slice
   // Merge rows into beats
   tde_byte_merge u_merge (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .merge_valid    (merge_valid),
     .merge_a_valid  (merge_a_valid),
     .merge_a_inline (merge_a_inline),
@@ -547,7 +563,7 @@ module tde_slice
   // Queue beats for egress
   tde_egress_fifo u_egress (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_reset_n),
     .beat_valid         (beat_valid),
     .beat_ready         (beat_ready),
     .beat_data          (beat_data),
@@ -573,11 +589,11 @@ module tde_slice
   // The core side of the node also clears on a ring reset, which drops a pending access.
   logic ring_core_rst_n;
 
-  assign ring_core_rst_n = core_rst_n && cfg_rst_n;
+  assign ring_core_rst_n = core_reset_n && cfg_reset_n;
 
   tde_ring_node u_ring (
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
+    .ring_rst_n     (ring_reset_n),
     .core_clk       (core_clk),
     .core_rst_n     (ring_core_rst_n),
     .ring_in_valid  (ring_in_valid),
@@ -595,8 +611,8 @@ module tde_slice
 
   tde_slice_config u_config (
     .clk           (core_clk),
-    .core_rst_n    (core_rst_n),
-    .cfg_rst_n     (cfg_rst_n),
+    .core_rst_n    (core_reset_n),
+    .cfg_rst_n     (cfg_reset_n),
     .reg_valid     (reg_valid),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -616,7 +632,7 @@ module tde_slice
 
   tde_sync u_holding_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (core_reset_n),
     .d     (ring_holding),
     .q     (ring_holding_core)
   );
@@ -628,7 +644,7 @@ module tde_slice
   assign activity = (slots_used != '0) || work_valid || intake_holding || back_busy || ring_holding_core || reg_valid;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       activity_before <= 1'b0;
       busy <= 1'b0;
     end else begin

@@ -126,8 +126,8 @@ module tde_top
 
   // Ring
   logic                                       ring_port_valid;
-  logic [1:0]                                 ring_delay_valid;
-  logic [1:0][15:0]                           ring_delay_data;
+  logic [2:0]                                 ring_delay_valid;
+  logic [2:0][15:0]                           ring_delay_data;
   logic [SLICES:0]                            ring_valid;
   logic [SLICES:0][15:0]                      ring_data;
   logic                                       top_node_holding;
@@ -139,24 +139,11 @@ module tde_top
   logic [15:0]                                reg_rdata;
   logic                                       reg_miss;
 
-  // Port handshakes
-  logic                                       work_ready_reg;
-  logic                                       read_valid_reg;
-  logic                                       cpl_credit_reg;
-  logic                                       egress_valid_reg;
-
   // Scan
   logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0]   slice_scan_out;
   logic                                       unused_inputs;
 
   assign unused_inputs = ^{work_tkeep, reg_wdata[15:4], scan_in[SLICES*SLICE_SCAN_CHAINS +: TOP_SCAN_CHAINS], top_node_holding};
-
-  // Hold the handshakes low for the whole core reset
-  // The synchronized reset reaches these registers three cycles after the pin falls, so the pin also masks them.
-  assign work_tready = work_ready_reg && core_rst_n;
-  assign read_valid = read_valid_reg && core_rst_n;
-  assign cpl_credit = cpl_credit_reg && core_rst_n;
-  assign egress_tvalid = egress_valid_reg && core_rst_n;
 
   // Reset synchronizers
   tde_reset_control u_reset_control (
@@ -196,7 +183,7 @@ module tde_top
     .clk               (core_clk),
     .rst_n             (top_core_rst_n),
     .work_tvalid       (work_tvalid),
-    .work_tready       (work_ready_reg),
+    .work_tready       (work_tready),
     .work_tdata        (work_tdata),
     .work_tlast        (work_tlast),
     .wr_valid          (wr_valid),
@@ -230,7 +217,7 @@ module tde_top
     .alloc_tag       (alloc_tag),
     .free_valid      (free_valid),
     .free_slice      (free_slice),
-    .read_valid      (read_valid_reg),
+    .read_valid      (read_valid),
     .read_ready      (read_ready),
     .read_addr       (read_addr),
     .read_len        (read_len),
@@ -248,9 +235,9 @@ module tde_top
     .alloc_last_beat  (alloc_last_beat),
     .alloc_grant      (alloc_grant),
     .alloc_tag        (alloc_tag),
-    .pending_valid    (read_valid_reg),
+    .pending_valid    (read_valid),
     .pending_tag      (read_tag),
-    .issue_valid      (read_valid_reg && read_ready),
+    .issue_valid      (read_valid && read_ready),
     .lookup_valid     (lookup_valid),
     .lookup_tag       (lookup_tag),
     .lookup_in_use    (lookup_in_use),
@@ -272,7 +259,7 @@ module tde_top
     .cpl_beat         (cpl_beat),
     .cpl_error        (cpl_error),
     .cpl_data         (cpl_data),
-    .cpl_credit       (cpl_credit_reg),
+    .cpl_credit       (cpl_credit),
     .lookup_valid     (lookup_valid),
     .lookup_tag       (lookup_tag),
     .lookup_in_use    (lookup_in_use),
@@ -306,7 +293,7 @@ module tde_top
     .slice_awake       (slice_awake),
     .beats_held        (egress_held),
     .slice_weight      (slice_weight),
-    .egress_tvalid     (egress_valid_reg),
+    .egress_tvalid     (egress_tvalid),
     .egress_tready     (egress_tready),
     .egress_tdata      (egress_tdata),
     .egress_tkeep      (egress_tkeep),
@@ -334,12 +321,12 @@ module tde_top
   );
 
   // Delay ring input words until the node leaves a ring reset
-  // The pin reset clears these two stages directly, so a frame that enters right after the reset is kept.
+  // The pin reset clears these three stages directly, so a frame that enters right after the reset is kept.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      ring_delay_valid <= 2'b00;
+      ring_delay_valid <= 3'b000;
     end else begin
-      ring_delay_valid <= {ring_delay_valid[0], ring_in_valid};
+      ring_delay_valid <= {ring_delay_valid[1:0], ring_in_valid};
     end
   end
 
@@ -347,8 +334,10 @@ module tde_top
     if (ring_in_valid) begin
       ring_delay_data[0] <= ring_in_data;
     end
-    if (ring_delay_valid[0]) begin
-      ring_delay_data[1] <= ring_delay_data[0];
+    for (int i = 1; i < 3; i++) begin
+      if (ring_delay_valid[i-1]) begin
+        ring_delay_data[i] <= ring_delay_data[i-1];
+      end
     end
   end
 
@@ -360,8 +349,8 @@ module tde_top
     .ring_rst_n     (top_ring_rst_n),
     .core_clk       (core_clk),
     .core_rst_n     (top_node_rst_n),
-    .ring_in_valid  (ring_delay_valid[1]),
-    .ring_in_data   (ring_delay_data[1]),
+    .ring_in_valid  (ring_delay_valid[2]),
+    .ring_in_data   (ring_delay_data[2]),
     .ring_out_valid (ring_valid[0]),
     .ring_out_data  (ring_data[0]),
     .ring_holding   (top_node_holding),

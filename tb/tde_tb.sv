@@ -182,6 +182,7 @@ module tde_tb;
 
   // Resets
   int core_reset_left = 16;
+  int core_reset_age = 0;
   longint core_reset_end = 0;
   bit reset_noise = 1'b0;
   bit reset_when_busy = 1'b0;
@@ -287,9 +288,11 @@ module tde_tb;
   // Sample the core ports
   function automatic void sample_core();
     if (!core_rst_n) begin
+      core_reset_age++;
       check_reset_outputs();
       return;
     end
+    core_reset_age = 0;
     check_unknown();
     check_quiet();
     sample_work();
@@ -304,6 +307,10 @@ module tde_tb;
   function automatic void check_reset_outputs();
     logic [2:0] seen;
     if (power_on && core_reset_left > 8) begin
+      return;
+    end
+    // Skip the cycles before the synchronized reset reaches the outputs
+    if (core_reset_age <= 3) begin
       return;
     end
     seen = {work_tready, read_valid, egress_tvalid};
