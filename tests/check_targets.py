@@ -1,0 +1,391 @@
+#!/usr/bin/env python3
+# Gating, threshold, utilization, channel and macro enable targets
+import argparse
+import glob
+import os
+import re
+import sys
+
+import netlist
+
+
+def report(failures, text):
+    print(("FAIL " if failures else "target: ") + text)
+    return failures
+
+
+def share(part, whole):
+    return 100.0 * part / whole if whole else 0.0
+
+
+# Flops behind a clock gate of the level
+def command_gating(options):
+    faults = 0
+    if options.registers:
+        kept = gated = 0
+        try:
+            rows = open(options.registers).read().splitlines()
+        except OSError as error:
+            netlist.fail(f"cannot read {options.registers}: {error}")
+        header = [row for row in rows if row.startswith("# source")]
+        if not header:
+            netlist.fail(f"{options.registers} has no column header")
+        columns = header[0][2:].split("\t")
+        for row in rows:
+            if row.startswith("#") or not row.strip():
+                continue
+            fields = dict(zip(columns, row.split("\t")))
+            if "fate" not in fields or "detail" not in fields:
+                netlist.fail(f"{options.registers}: cannot parse '{row}'")
+            if fields["fate"] != "kept":
+                continue
+            kept += 1
+            gated += "behind the clock gate" in fields["detail"]
+        if not kept:
+            netlist.fail(f"{options.registers} lists no kept register")
+        percent = share(gated, kept)
+        faults += report(percent < options.minimum,
+                         f"{options.level} synthesis: {gated} of {kept} flops behind a clock gate ({percent:.1f}%, "
+                         f"at least {options.minimum:.0f}%)")
+    if options.netlist:
+        try:
+            module = top_module(options.netlist)
+        except netlist.NetlistError as error:
+            netlist.fail(str(error))
+        flops = gated = 0
+        for instance, cell in module.cells.items():
+            if not re.match(r"(SDF|DFF)", cell):
+                continue
+            flops += 1
+            root, gates = netlist.clock_root(module, module.instances[instance].get("CLK"))
+            gated += bool(gates)
+        if not flops:
+            netlist.fail(f"{options.netlist} holds no flop")
+        percent = share(gated, flops)
+        faults += report(percent < options.minimum,
+                         f"{options.level} placed: {gated} of {flops} flops behind a clock gate of the level "
+                         f"({percent:.1f}%, at least {options.minimum:.0f}%)")
+    sys.exit(1 if faults else 0)
+
+
+def top_module(path):
+    modules = netlist.read(path)
+    for name in [name for name in modules if "tde_slice" in name and len(modules) > 1]:
+        del modules[name]
+    if len(modules) != 1:
+        raise netlist.NetlistError(f"{path} holds modules {sorted(modules)}, expected one")
+    module = next(iter(modules.values()))
+    netlist.connect(module, {})
+    return module
+
+
+# Share of SLVT cells
+def command_threshold(options):
+    faults = 0
+    for path in options.netlist:
+        counts = {"R": 0, "L": 0, "SL": 0}
+        try:
+            text = netlist.strip_comments(open(path).read())
+        except OSError as error:
+            netlist.fail(f"cannot read {path}: {error}")
+        for cell in re.findall(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:SL|L|R))\s", text, flags=re.M):
+            if not re.match(r"(FILLER|DECAP|TAPCELL)", cell):
+                counts[netlist.vt_class(cell)] += 1
+        cells = sum(counts.values())
+        if not cells:
+            netlist.fail(f"{path} holds no kit cell")
+        percent = share(counts["SL"], cells)
+        faults += report(percent > options.maximum,
+                         f"{os.path.relpath(path)}: {cells} cells without fill and taps, SLVT {counts['SL']} ({percent:.1f}%, at most "
+                         f"{options.maximum:.0f}%), LVT {share(counts['L'], cells):.1f}%, RVT {share(counts['R'], cells):.1f}%")
+    sys.exit(1 if faults else 0)
+
+
+# Macro and cell sizes from LEF
+def read_lef(paths):
+    sizes = {}
+    classes = {}
+    for path in paths:
+        name = None
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            netlist.fail(f"cannot read {path}: {error}")
+        for line in lines:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[name] = (float(words[1]), float(words[3].rstrip(";")))
+            elif name and len(words) >= 2 and words[0] == "CLASS":
+                classes[name] = " ".join(words[1:]).rstrip(" ;")
+            elif name and words[:1] == ["END"] and words[1:] == [name]:
+                name = None
+    return sizes, classes
+
+
+def read_def(path):
+    """Return the die, rows and placed components of a DEF in microns."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        netlist.fail(f"cannot read {path}: {error}")
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if not units or not die:
+        netlist.fail(f"{path} has no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    die = [int(value) / scale for value in die.groups()]
+    rows = [(int(x) / scale, int(y) / scale, int(count), int(step) / scale)
+            for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0",
+                                                text, flags=re.M)]
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, flags=re.M | re.S)
+    if not section:
+        netlist.fail(f"{path} has no COMPONENTS section")
+    components = []
+    for entry in section.group(2).split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", entry, flags=re.S)
+        if not match:
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
+        location = (int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4)) if place else None
+        components.append((match.group(1), match.group(2), location))
+    if len(components) != int(section.group(1)):
+        netlist.fail(f"{path}: read {len(components)} of {section.group(1)} components")
+    return die, rows, components
+
+
+def footprint(size, orient):
+    width, height = size
+    return (height, width) if orient in ("R90", "R270", "MXR90", "MYR90", "E", "W", "FE", "FW") else (width, height)
+
+
+# Standard cells, taps and macros over the core
+def command_utilization(options):
+    sizes, classes = read_lef(options.lef)
+    site_height = options.row_height
+    die, rows, components = read_def(options.def_file)
+    if not rows:
+        netlist.fail(f"{options.def_file} has no rows")
+    core_x0 = min(row[0] for row in rows)
+    core_y0 = min(row[1] for row in rows)
+    core_x1 = max(row[0] + row[2] * row[3] for row in rows)
+    core_y1 = max(row[1] for row in rows) + site_height
+    core = (core_x1 - core_x0) * (core_y1 - core_y0)
+    cells = macros = 0.0
+    count = 0
+    for name, master, location in components:
+        if master not in sizes:
+            netlist.fail(f"{options.def_file}: no LEF size for {master} ({name})")
+        if re.match(r"(FILLER|DECAP)", master):
+            continue
+        width, height = sizes[master]
+        if classes.get(master, "").startswith("BLOCK"):
+            macros += width * height
+        else:
+            cells += width * height
+            count += 1
+    percent = share(cells + macros, core)
+    low, high = options.band
+    print(f"target: core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, {count} cells {cells:.0f} um2, "
+          f"macros {macros:.0f} um2")
+    failed = report(not low <= percent <= high,
+                    f"utilization {percent:.1f}% (target {options.target:.0f}%, accepted {low:.0f}% to {high:.0f}% here)")
+    sys.exit(1 if failed else 0)
+
+
+# Plain channels between the slices and to the die edge
+def command_channels(options):
+    sizes, _ = read_lef(options.lef)
+    die, rows, components = read_def(options.def_file)
+    slices = []
+    cells = []
+    for name, master, location in components:
+        if location is None:
+            continue
+        if master == options.block:
+            if master not in sizes:
+                netlist.fail(f"no LEF size for {master}")
+            width, height = footprint(sizes[master], location[2])
+            slices.append((name, location[0], location[1], location[0] + width, location[1] + height))
+        elif not re.match(r"(FILLER|DECAP|TAPCELL)", master):
+            cells.append((location[0], location[1]))
+    if len(slices) != options.count:
+        netlist.fail(f"{options.def_file} places {len(slices)} {options.block} blocks, expected {options.count}")
+    middle = (die[0] + die[2]) / 2
+    west = [box for box in slices if box[3] <= middle]
+    east = [box for box in slices if box[1] >= middle]
+    if not west or not east or len(west) + len(east) != len(slices):
+        netlist.fail("the slices do not fall into a west and an east column")
+    low_y = min(box[2] for box in slices)
+    high_y = max(box[4] for box in slices)
+    strips = {
+        "between west and east slices": (max(box[3] for box in west), low_y, min(box[1] for box in east), high_y),
+        "west slices to the west die edge": (die[0], low_y, min(box[1] for box in west), high_y),
+        "east slices to the east die edge": (max(box[3] for box in east), low_y, die[2], high_y),
+        "slices to the south die edge": (die[0], die[1], die[2], low_y),
+        "slices to the north die edge": (die[0], high_y, die[2], die[3]),
+    }
+    # A strip counts as a plain channel where it holds no cell beside the slices.
+    faults = 0
+    for label, (x0, y0, x1, y1) in strips.items():
+        across = label.endswith(("south die edge", "north die edge"))
+        width = y1 - y0 if across else x1 - x0
+        beside = [(box[1], box[3]) if across else (box[2], box[4]) for box in slices]
+        inside = sum(1 for x, y in cells if x0 <= x < x1 and y0 <= y < y1
+                     and any(low <= (x if across else y) < high for low, high in beside))
+        if inside:
+            print(f"target: {label} {width:.2f} um holds {inside} cells, so it is no plain channel")
+            continue
+        faults += report(width > options.limit, f"{label} {width:.2f} um, plain (at most {options.limit:.0f} um)")
+    sys.exit(1 if faults else 0)
+
+
+# Macro enables in a bench window
+def read_window(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        netlist.fail(f"cannot read {path}: {error}")
+    start = re.findall(r"^FIGURE power_from_ns ([\d.]+)", text, flags=re.M)
+    end = re.findall(r"^FIGURE power_to_ns ([\d.]+)", text, flags=re.M)
+    if not start or not end:
+        netlist.fail(f"{path} gives no power window")
+    if "BENCH PASS" not in text:
+        netlist.fail(f"{path}: the bench run did not pass")
+    return float(start[-1]), float(end[-1])
+
+
+def read_enables(path, start_ns, end_ns):
+    """Return each ce_in's path with the time it was high inside the window, in ns."""
+    scale = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
+    unit = None
+    scopes = []
+    codes = {}
+    values = {}
+    high_ns = {}
+    changed_at = {}
+    now = 0.0
+    try:
+        stream = open(path)
+    except OSError as error:
+        netlist.fail(f"cannot read {path}: {error}")
+    in_header = True
+    timescale_text = ""
+    for line in stream:
+        words = line.split()
+        if not words:
+            continue
+        if in_header:
+            if words[0] == "$timescale" or timescale_text:
+                timescale_text += " " + " ".join(words)
+                if "$end" in words:
+                    match = re.search(r"(\d+)\s*(s|ms|us|ns|ps|fs)", timescale_text)
+                    if not match:
+                        netlist.fail(f"{path}: cannot parse the time scale")
+                    unit = int(match.group(1)) * scale[match.group(2)]
+                    timescale_text = ""
+            elif words[0] == "$scope":
+                scopes.append(words[2])
+            elif words[0] == "$upscope":
+                scopes.pop()
+            elif words[0] == "$var" and words[4] == "ce_in":
+                codes.setdefault(words[3], []).append(".".join(scopes))
+            elif words[0] == "$enddefinitions":
+                in_header = False
+                if unit is None:
+                    netlist.fail(f"{path} has no time scale")
+                if not codes:
+                    netlist.fail(f"{path} traces no ce_in")
+                for code in codes:
+                    values[code] = "x"
+                    high_ns[code] = 0.0
+                    changed_at[code] = 0.0
+            continue
+        token = words[0]
+        if token.startswith("#"):
+            now = int(token[1:]) * unit
+            continue
+        if token[0] in "01xzXZ" and len(token) > 1:
+            value, code = token[0], token[1:]
+        elif token[0] in "bB" and len(words) > 1:
+            value, code = words[0][-1], words[1]
+        else:
+            continue
+        if code in codes and value != values[code]:
+            close_interval(values, high_ns, changed_at, code, now, start_ns, end_ns)
+            values[code] = value
+            changed_at[code] = now
+    if in_header:
+        netlist.fail(f"{path} ends inside its header")
+    for code in codes:
+        close_interval(values, high_ns, changed_at, code, max(now, end_ns), start_ns, end_ns)
+    return {path_name: high_ns[code] for code, names in codes.items() for path_name in names}
+
+
+def close_interval(values, high_ns, changed_at, code, now, start_ns, end_ns):
+    if values[code] in ("1", "x", "X", "z", "Z"):
+        overlap = min(now, end_ns) - max(changed_at[code], start_ns)
+        if overlap > 0:
+            high_ns[code] += overlap
+
+
+def command_enables(options):
+    start_ns, end_ns = read_window(options.log)
+    enables = read_enables(options.vcd, start_ns, end_ns)
+    print(f"target: {options.run} window {start_ns:.1f} to {end_ns:.1f} ns, {len(enables)} macro enables traced")
+    if len(enables) != options.macros:
+        netlist.fail(f"found {len(enables)} macro enables, expected {options.macros}")
+    faults = 0
+    active = f"u_slice{options.active}" if options.active is not None else None
+    for name in sorted(enables):
+        high = enables[name]
+        in_slice = re.search(r"u_slice(\d+)", name)
+        watched = active is None or (in_slice is not None and in_slice.group(0) != active)
+        if not watched:
+            continue
+        if high > 0:
+            print(f"FAIL {name}.ce_in high or unknown for {high:.1f} ns in the {options.run} window")
+            faults += 1
+    scope = "any macro" if active is None else f"any macro outside slice {options.active}"
+    faults = report(faults, f"{options.run}: {'no' if not faults else faults} enables of {scope} asserted in the window")
+    sys.exit(1 if faults else 0)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    gating = commands.add_parser("gating")
+    gating.add_argument("--level", required=True)
+    gating.add_argument("--registers")
+    gating.add_argument("--netlist")
+    gating.add_argument("--minimum", type=float, default=92.0)
+    threshold = commands.add_parser("threshold")
+    threshold.add_argument("--netlist", nargs="+", required=True)
+    threshold.add_argument("--maximum", type=float, default=28.0)
+    utilization = commands.add_parser("utilization")
+    utilization.add_argument("--def", dest="def_file", required=True)
+    utilization.add_argument("--lef", nargs="+", required=True)
+    utilization.add_argument("--row-height", type=float, default=0.27)
+    utilization.add_argument("--target", type=float, default=54.0)
+    utilization.add_argument("--band", type=float, nargs=2, default=(50.0, 58.0))
+    channels = commands.add_parser("channels")
+    channels.add_argument("--def", dest="def_file", required=True)
+    channels.add_argument("--lef", nargs="+", required=True)
+    channels.add_argument("--block", default="tde_slice")
+    channels.add_argument("--count", type=int, default=4)
+    channels.add_argument("--limit", type=float, default=12.0)
+    enables = commands.add_parser("enables")
+    enables.add_argument("--vcd", required=True)
+    enables.add_argument("--log", required=True)
+    enables.add_argument("--run", required=True)
+    enables.add_argument("--macros", type=int, default=26)
+    enables.add_argument("--active", type=int)
+    options = parser.parse_args()
+    handlers = {"gating": command_gating, "threshold": command_threshold, "utilization": command_utilization,
+                "channels": command_channels, "enables": command_enables}
+    handlers[options.command](options)
+
+
+if __name__ == "__main__":
+    main()

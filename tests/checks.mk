@@ -1,0 +1,120 @@
+# Checks of targets outside the sign-off
+
+CHECKS := $(BUILD)/checks
+export PYTHONDONTWRITEBYTECODE := 1
+KIT_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef) $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef)
+SCAN_CYCLES := 600
+
+# Latest layout of a level: the final one once it exists
+latest = $(firstword $(wildcard $(BUILD)/flow_$(1)/6_final.$(2)) $(BUILD)/flow_$(1)/3_4_detail_place.$(2))
+SLICE_NETLIST = $(call latest,tde_slice,v)
+TOP_NETLIST = $(call latest,tde_top,v)
+
+# The kit ships models of its RVT cells only, so other thresholds simulate as their RVT twins.
+rvt_models = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1)
+
+.PHONY: check-scan check-scan-slice check-scan-top check-x check-targets check-faults
+check-scan: check-scan-slice check-scan-top
+
+# Shift through every slice chain
+check-scan-slice:
+	@mkdir -p $(CHECKS)/scan_slice
+	@echo "check-scan: slice netlist $(SLICE_NETLIST)"
+	@python3 tests/scan_chains.py trace --netlist $(SLICE_NETLIST) --out $(CHECKS)/scan_slice/chains.tsv \
+	  --header $(CHECKS)/scan_slice/chains.svh
+	@$(call rvt_models,$(SLICE_NETLIST)) > $(CHECKS)/scan_slice/netlist.v
+	@echo "check-scan: building the slice shift bench"
+	@$(call netlist_bench,scan_tb,$(CHECKS)/scan_slice/chains.svh tests/scan_tb.sv tests/cell_models.v $(CHECKS)/scan_slice/netlist.v $(KIT_CELL_MODELS) $(wildcard models/*.sv),\
+	  SCAN_TOP=tde_slice SCAN_CYCLES=$(SCAN_CYCLES),$(CHECKS)/scan_slice)
+	@$(call netlist_run,$(CHECKS)/scan_slice)
+	@python3 tests/scan_chains.py compare --chains $(CHECKS)/scan_slice/chains.tsv --log $(CHECKS)/scan_slice/sim.log
+
+# Shift through every chain of the top with its four slices
+check-scan-top:
+	@mkdir -p $(CHECKS)/scan_top
+	@echo "check-scan: top netlist $(TOP_NETLIST) with slice netlist $(SLICE_NETLIST)"
+	@python3 tests/scan_chains.py trace --netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) --out $(CHECKS)/scan_top/chains.tsv \
+	  --header $(CHECKS)/scan_top/chains.svh
+	@$(call rvt_models,$(TOP_NETLIST) $(SLICE_NETLIST)) > $(CHECKS)/scan_top/netlist.v
+	@echo "check-scan: building the top shift bench"
+	@$(call netlist_bench,scan_tb,$(CHECKS)/scan_top/chains.svh tests/scan_tb.sv tests/cell_models.v $(CHECKS)/scan_top/netlist.v $(KIT_CELL_MODELS) $(wildcard models/*.sv),\
+	  SCAN_TOP=tde_top SCAN_CYCLES=$(SCAN_CYCLES),$(CHECKS)/scan_top)
+	@$(call netlist_run,$(CHECKS)/scan_top)
+	@python3 tests/scan_chains.py compare --chains $(CHECKS)/scan_top/chains.tsv --log $(CHECKS)/scan_top/sim.log
+
+# Four-state run of the RTL with every output known after reset
+X_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") tests/x_check_tb.sv
+check-x:
+	@mkdir -p $(CHECKS)/x_check
+	@printf '%s\n' $(abspath $(X_FILES)) > $(CHECKS)/x_check/files.f
+	@echo "check-x: four-state run of x_check_tb"
+	@$(call four_state_run,x_check_tb,$(CHECKS)/x_check/files.f,$(CHECKS)/x_check,) || { tail -20 $(CHECKS)/x_check/sim.log; echo "FAIL the four-state run failed"; exit 1; }
+	@grep '^x check:' $(CHECKS)/x_check/sim.log
+	@grep -q '^X CHECK PASS' $(CHECKS)/x_check/sim.log || { echo "FAIL no pass line in the four-state run"; exit 1; }
+	@echo "check-x: passed"
+
+# Targets of each level from its netlists, layout and bench activity
+BENCH_FILES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+check-targets: check-gating check-threshold check-utilization check-channels check-enables
+.PHONY: check-gating check-threshold check-utilization check-channels check-enables check-enables-build
+check-gating:
+	@python3 tests/check_targets.py gating --level slice --registers $(SLICE)/synth/registers.tsv --netlist $(SLICE_NETLIST)
+	@python3 tests/check_targets.py gating --level top --registers $(TOP)/synth/registers.tsv --netlist $(TOP_NETLIST)
+check-threshold:
+	@python3 tests/check_targets.py threshold --netlist $(SLICE)/synth/netlist.v $(SLICE_NETLIST) $(TOP)/synth/netlist.v $(TOP_NETLIST)
+check-utilization:
+	@python3 tests/check_targets.py utilization --def $(call latest,tde_slice,def) --lef $(KIT_LEFS)
+check-channels:
+	@python3 tests/check_targets.py channels --def $(call latest,tde_top,def) --lef $(SLICE)/views/tde_slice.lef
+check-enables-build:
+	@mkdir -p $(CHECKS)/enables
+	@echo "check-targets: building the traced bench"
+	@$(call traced_bench,tde_tb,$(abspath tests/cell_models.v $(BENCH_FILES)),$(abspath tb),$(CHECKS)/enables)
+check-enables: check-enables-build
+	@for run in idle one_slice; do \
+	  echo "check-targets: bench run $$run, traced at the macro enables"; \
+	  $(call traced_run,$(CHECKS)/enables,+test=$$run,$(CHECKS)/enables/$$run.vcd,$(CHECKS)/enables/$$run.log); \
+	done
+	@python3 tests/check_targets.py enables --run idle --vcd $(CHECKS)/enables/idle.vcd --log $(CHECKS)/enables/idle.log
+	@python3 tests/check_targets.py enables --run one_slice --active 0 --vcd $(CHECKS)/enables/one_slice.vcd --log $(CHECKS)/enables/one_slice.log
+
+# Each check on its bad input must fail: $(call expect_failure,name,command,log)
+expect_failure = if ( $(2) ) > $(3) 2>&1; then echo "check-faults: $(1) passed a bad input"; exit 1; fi; \
+  grep -q '^FAIL\|ERROR\|X CHECK FAIL' $(3) || { tail -5 $(3); echo "check-faults: $(1) failed without a finding"; exit 1; }; \
+  echo "check-faults: $(1) caught: $$(grep -m1 '^FAIL\|ERROR' $(3))"
+
+FAULTS := $(CHECKS)/faults
+check-faults:
+	@mkdir -p $(FAULTS)/scan_enable
+	@$(call expect_failure,scan chain over 500 and across domains,\
+	  python3 tests/scan_chains.py trace --netlist tests/cases/scan_long_chain.v --out $(FAULTS)/long_chain.tsv --header $(FAULTS)/long_chain.svh,$(FAULTS)/scan_long_chain.log)
+	@python3 tests/scan_chains.py trace --netlist tests/cases/scan_broken_enable.v --out $(FAULTS)/scan_enable/chains.tsv \
+	  --header $(FAULTS)/scan_enable/chains.svh > $(FAULTS)/scan_enable/trace.log
+	@$(call netlist_bench,scan_tb,$(FAULTS)/scan_enable/chains.svh tests/scan_tb.sv tests/cell_models.v tests/cases/scan_broken_enable.v $(KIT_CELL_MODELS),\
+	  SCAN_TOP=scan_case SCAN_CYCLES=$(SCAN_CYCLES),$(FAULTS)/scan_enable)
+	@$(call expect_failure,scan shift with a flop off scan_en,\
+	  $(FAULTS)/scan_enable/obj/bench > $(FAULTS)/scan_enable/sim.log && \
+	  python3 tests/scan_chains.py compare --chains $(FAULTS)/scan_enable/chains.tsv --log $(FAULTS)/scan_enable/sim.log,$(FAULTS)/scan_enable.log)
+	@mkdir -p $(FAULTS)/x_check
+	@printf '%s\n' $(abspath $(X_FILES)) > $(FAULTS)/x_check/files.f
+	@$(call expect_failure,unknown outputs without a reset,\
+	  $(call four_state_run,x_check_tb,$(FAULTS)/x_check/files.f,$(FAULTS)/x_check,+reset=none) ; \
+	  grep -m12 'x check' $(FAULTS)/x_check/sim.log ; grep -q '^X CHECK PASS' $(FAULTS)/x_check/sim.log,$(FAULTS)/x_check.log)
+	@$(call expect_failure,gated share in synthesis,\
+	  python3 tests/check_targets.py gating --level case --registers tests/cases/registers_few_gated.tsv,$(FAULTS)/gating_registers.log)
+	@$(call expect_failure,gated share in a netlist without gates,\
+	  python3 tests/check_targets.py gating --level case --netlist tests/cases/scan_long_chain.v,$(FAULTS)/gating_netlist.log)
+	@$(call expect_failure,SLVT share,\
+	  python3 tests/check_targets.py threshold --netlist tests/cases/slvt_heavy.v,$(FAULTS)/threshold.log)
+	@$(call expect_failure,slice utilization,\
+	  python3 tests/check_targets.py utilization --def tests/cases/slice_sparse.def --lef $(KIT_LEFS),$(FAULTS)/utilization.log)
+	@$(call expect_failure,channel between the slices,\
+	  python3 tests/check_targets.py channels --def tests/cases/top_wide_channel.def --lef $(SLICE)/views/tde_slice.lef,$(FAULTS)/channels.log)
+	@$(call expect_failure,macro enable in the idle window,\
+	  python3 tests/check_targets.py enables --run idle --macros 2 --vcd tests/cases/idle_enable_high.vcd \
+	  --log tests/cases/idle_enable_high.log,$(FAULTS)/idle_enable.log)
+	@$(call expect_failure,macro enable of an idle slice,\
+	  python3 tests/check_targets.py enables --run one_slice --active 0 --macros 3 --vcd tests/cases/one_slice_idle_enable.vcd \
+	  --log tests/cases/one_slice_idle_enable.log,$(FAULTS)/one_slice_enable.log)
+	@echo "check-faults: every check failed on its bad input"
