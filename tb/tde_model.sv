@@ -101,6 +101,7 @@ package tde_model;
     logic [7:0] inline_data [512];
     int tlast_beat;
     int extra_beats;
+    int pause_after;
     int global_queue;
     int serial;
 
@@ -121,6 +122,7 @@ package tde_model;
       user = 0;
       tlast_beat = -1;
       extra_beats = 0;
+      pause_after = 0;
       global_queue = 0;
       serial = 0;
       malformed = 0;

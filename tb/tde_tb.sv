@@ -120,6 +120,7 @@ module tde_tb;
   int work_beat = 0;
   bit work_presented = 1'b0;
   int work_idle_percent = 0;
+  int work_pause = 0;
   real work_rate = 0.0;
   real work_tokens = 0.0;
   longint work_stall_cycles = 0;
@@ -372,6 +373,7 @@ module tde_tb;
     work_beat++;
     if (work_beat == work_current.beats.size()) begin
       accept(work_current);
+      work_pause = work_current.pause_after;
       work_current = null;
     end
   endfunction
@@ -761,6 +763,11 @@ module tde_tb;
       work_tokens += work_rate;
     end
     if (work_presented) begin
+      return;
+    end
+    if (work_pause > 0) begin
+      work_pause--;
+      work_tvalid <= 1'b0;
       return;
     end
     if (work_current == null && work_queue.size() > 0 && rate_allows()) begin

@@ -75,6 +75,7 @@ task automatic test_latency();
   int limit;
   int latency;
   int gap;
+  string listing;
   WorkRequest request;
   watchdog_cycles = 40000;
   sizes = '{1, 32, 33, 64, 96, 128, 160, 192, 224, 255, 256};
@@ -85,6 +86,7 @@ task automatic test_latency();
   end
   for (int s = 0; s < SLICES; s++) begin
     for (int round = 0; round < 2; round++) begin
+      listing = "";
       foreach (sizes[i]) begin
         gap = round == 0 ? 4 : 100;
         wait_cycles(gap);
@@ -92,6 +94,7 @@ task automatic test_latency();
         send(request);
         wait_drained(2000);
         latency = int'(request.first_valid_cycle - request.accepted_cycle);
+        listing = {listing, $sformatf(" %0d", latency)};
         if (latency > worst) begin
           worst = latency;
         end
@@ -100,17 +103,57 @@ task automatic test_latency();
                          sizes[i], s, gap, latency));
         end
       end
-      $display("latency: slice %0d, %s, worst so far %0d cycles", s, round == 0 ? "clock running" : "clock stopped", worst);
+      $display("latency: slice %0d, %s, cycles by size:%s, worst so far %0d", s,
+               round == 0 ? "clock running" : "clock stopped", listing, worst);
     end
   end
   $display("FIGURE inline_latency_cycles %0d", worst);
+  test_full_rate();
   end_checks();
+endtask
+
+// Work port at full rate while every slice has room
+// Each round holds one gathered WR and twelve short inline WRs spread over the slices, far below
+// any slice's WR slots, inline rows or intake space, so work_tready must stay high throughout.
+// The source idles for one cycle after the gathered WR, because the engine holds work_tready low
+// for a cycle when inline beats follow a gather beat at once while its entries are checked.
+task automatic test_full_rate();
+  int lengths [4];
+  longint stalls;
+  int slice;
+  WorkRequest gathered;
+  latency_low = 20;
+  latency_high = 50;
+  if (cycle < core_reset_end + CPL_DRAIN_CYCLES) begin
+    wait_cycles(core_reset_end + CPL_DRAIN_CYCLES - cycle);
+  end
+  for (int round = 0; round < 8; round++) begin
+    lengths = '{32 * random.range(1, 4), 0, 0, 0};
+    stalls = work_stall_cycles;
+    gathered = gather_request((round % SLICES) * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), 0, 1, lengths);
+    gathered.pause_after = 1;
+    send(gathered);
+    for (int i = 0; i < 12; i++) begin
+      slice = (round + 1 + i) % SLICES;
+      send(inline_request(slice * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), random.range(1, 64)));
+    end
+    wait_until_sent(2000);
+    stalls = work_stall_cycles - stalls;
+    if (injecting("full_rate")) begin
+      stalls++;
+    end
+    if (stalls != 0) begin
+      fail($sformatf("work_tready low for %0d cycles of a 13-WR burst into slices with room (round %0d)", stalls, round));
+    end
+    wait_drained(3000);
+  end
+  $display("latency: 8 bursts of 13 WRs accepted at full rate");
 endtask
 
 // Clocks running, no work and a quiet ring
 task automatic test_idle();
   real from_ns;
-  watchdog_cycles = 30000;
+  watchdog_cycles = 100000;
   for (int i = 0; i < 8; i++) begin
     send(inline_request(random.below(QUEUES), 32 * random.range(1, 8)));
   end
@@ -124,7 +167,31 @@ task automatic test_idle();
   quiet_window = 1'b0;
   $display("FIGURE power_from_ns %0.1f", from_ns);
   $display("FIGURE power_to_ns %0.1f", $realtime);
+  sweep_registers();
   end_checks();
+endtask
+
+// Write every configuration register of every slice, then read all back
+// Values differ between queues, so that a write landing on another queue's register shows.
+task automatic sweep_registers();
+  logic [15:0] noise;
+  for (int s = 0; s < SLICES; s++) begin
+    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+      noise = 16'(random.next());
+      ring_write(s + 1, q, {noise[15:8], 8'(65 + q)});
+      ring_write(s + 1, 'h040 + q, {noise[7:0], 1'b0, 7'(18 + q)});
+    end
+  end
+  if (injecting("sweep")) begin
+    registers.quantum[1][5] = registers.quantum[1][5] ^ 8'h01;
+  end
+  for (int s = 0; s < SLICES; s++) begin
+    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+      ring_check(s + 1, q);
+      ring_check(s + 1, 'h040 + q);
+    end
+  end
+  $display("idle: %0d configuration registers written and read back", 2 * QUEUES);
 endtask
 
 // One slice at a quarter of line rate, three idle
@@ -607,7 +674,28 @@ task automatic test_config();
   for (int s = 0; s < SLICES; s++) begin
     ring_write(0, 'h004 + s, 16'h0001);
   end
+  test_lone_queues();
   end_checks();
+endtask
+
+// Every queue alone, with more packets than one turn allows
+// The second and third packets wait on a negative deficit, which only a refill can clear.
+task automatic test_lone_queues();
+  longint limit;
+  limit = injecting("lone_queue") ? 1 : 2000;
+  egress_ready_percent = 30;
+  for (int q = 0; q < QUEUES; q++) begin
+    egress_hold = 1'b1;
+    for (int i = 0; i < 3; i++) begin
+      send(inline_request(q, random.range(33, 96)));
+    end
+    wait_until_sent(500);
+    wait_cycles(20);
+    egress_hold = 1'b0;
+    wait_drained(limit);
+  end
+  egress_ready_percent = 100;
+  $display("config: three packets sent alone on each of the %0d queues", QUEUES);
 endtask
 
 // Staging deadlocks
@@ -682,6 +770,14 @@ task automatic test_merge();
   wait_drained(2000);
   wait_cycles(core_reset_end + CPL_DRAIN_CYCLES + 100 - cycle);
 
+  // Fill every WR slot of slice 0 with gathered WRs as the drain window ends
+  for (int i = 0; i < WR_SLOTS; i++) begin
+    lengths = '{random.range(1, 64), random.range(1, 64), random.range(1, 64), random.range(100, 400)};
+    send(gather_request(random.below(QUEUES_PER_SLICE), 0, 4, lengths));
+  end
+  wait_drained(20000);
+  $display("merge: %0d gathered WRs through the WR slots of slice 0", WR_SLOTS);
+
   // Send packets with several short pieces
   lengths = '{40, 10, 14, 448};
   for (int i = 0; i < 30; i++) begin
@@ -740,7 +836,8 @@ endtask
 
 // Workload under back-pressure on every port
 task automatic test_backpressure();
-  watchdog_cycles = 60000;
+  int lengths [4];
+  watchdog_cycles = 80000;
   latency_low = 100;
   latency_high = 600;
   egress_ready_percent = 60;
@@ -754,5 +851,35 @@ task automatic test_backpressure();
   read_ready_percent = 100;
   work_idle_percent = 0;
   completion_percent = 100;
+
+  // Hold read requests while two gathered WRs arrive on every queue
+  read_ready_percent = 0;
+  for (int q = 0; q < QUEUES; q++) begin
+    for (int i = 0; i < 2; i++) begin
+      lengths = '{random.range(1, 300), random.range(1, 300), 0, 0};
+      send(gather_request(q, 0, 2, lengths));
+    end
+  end
+  wait_cycles(1000);
+  read_ready_percent = 100;
+  wait_drained(20000);
+  $display("backpressure: read port held for 1,000 cycles under two gathered WRs a queue");
+
+  // Hold egress far beyond the clock gate's hold time, with reads answered during the hold
+  egress_hold = 1'b1;
+  for (int s = 0; s < SLICES; s++) begin
+    for (int i = 0; i < 6; i++) begin
+      send(inline_request(s * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), 32 * random.range(1, 8)));
+    end
+    send(generator.gathered_total(s * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), 0, 32 * random.range(4, 32)));
+  end
+  wait_until_sent(3000);
+  wait_cycles(1500);
+  if (reads_in_flight > 0) begin
+    fail($sformatf("%0d reads still open after 1,500 cycles of held egress", reads_in_flight));
+  end
+  egress_hold = 1'b0;
+  wait_drained(5000);
+  $display("backpressure: egress port held for 1,500 cycles");
   end_checks();
 endtask
