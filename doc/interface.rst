@@ -212,7 +212,7 @@ Order
 ~~~~~
 
 - Packets of one queue leave in the order their WRs were accepted.
-- Within a slice, queues take turns by deficit-weighted round robin. A queue whose head packet is ready and whose deficit is not negative may be picked; the pick takes the next such queue after the last pick in queue order, and subtracts the packet's beats from its deficit. When no queue with a ready packet has a deficit of zero or more, every queue adds its ``QUANTUM`` to its deficit, up to a ceiling of twice its quantum. A queue with nothing ready has its deficit set to zero.
+- Within a slice, queues take turns by deficit-weighted round robin. A queue whose head packet is ready and whose deficit is not negative may be picked; the pick takes the next such queue after the last pick in queue order, and subtracts the packet's beats from its deficit. When no queue with a ready packet has a deficit of zero or more, every queue adds its ``QUANTUM`` to its deficit, up to a ceiling of twice its quantum. A queue that holds no WR has its deficit set to zero.
 - Among slices, whole packets take turns by weighted round robin: a slice with packets ready sends up to ``SLICE_WEIGHT`` packets in a row before the next slice in order 0, 1, 2, 3 with a ready packet gets its turn.
 - Beats of one packet leave without a gap while ``egress_tready`` is high, unless completion beats for that packet's slice arrive in more than half of the cycles while it leaves. Packets follow each other without a gap when the next one is ready.
 

@@ -6,6 +6,7 @@ module tde_queue_arbiter
   input  logic                                     rst_n,
 
   // Queue state from the WR table
+  input  logic [QUEUES_PER_SLICE-1:0]              queue_filled,
   input  logic [QUEUES_PER_SLICE-1:0]              queue_ready,
   input  logic [QUEUES_PER_SLICE*WR_SLOT_BITS-1:0] queue_head,
   input  logic [QUEUES_PER_SLICE-1:0]              link_bypass,
@@ -47,6 +48,7 @@ module tde_queue_arbiter
   logic [Q-1:0]          eligible;
   logic [Q-1:0]          waiting;
   logic [Q-1:0]          pending;
+  logic [Q-1:0]          idle;
   logic signed [10:0]    deficit [Q];
   logic [QI-1:0]         last_pick;
 
@@ -190,6 +192,11 @@ module tde_queue_arbiter
     end
   end
 
+  // Find queues without work
+  // A queue keeps its deficit while it still holds WRs, even when its head is not ready, because
+  // after each pick the next head needs a few cycles to show up as ready.
+  assign idle = ~queue_filled & ~pending;
+
   // Update each queue
   // A picked queue stays out until its deficit update lands. A link into an empty queue sets the
   // flag straight from the intake, a cycle before the WR table shows it, to keep inline latency short.
@@ -212,9 +219,9 @@ module tde_queue_arbiter
         end
         if (commit_valid && (commit_queue == QI'(q))) begin
           deficit[q] <= commit_deficit;
-        end else if (replenish) begin
+        end else if (replenish && !idle[q]) begin
           deficit[q] <= refilled(deficit[q], quantum[8*q +: 8]);
-        end else if (!queue_ready[q] && !pending[q] && (deficit[q] != '0)) begin
+        end else if (idle[q] && (deficit[q] != '0)) begin
           deficit[q] <= '0;
         end
       end

@@ -170,6 +170,7 @@ module tde_slice
   logic [STAGING_SLOT_BITS:0]   pool_free;
 
   // Arbiter to the WR table
+  logic [Q-1:0]                 queue_filled;
   logic [Q-1:0]                 queue_ready;
   logic [Q*WR_SLOT_BITS-1:0]    queue_head;
   logic [Q-1:0]                 link_bypass;
@@ -375,6 +376,7 @@ module tde_slice
     .wb_wr_slot           (wb_wr_slot),
     .wb_last              (wb_last),
     .wb_error             (wb_error),
+    .queue_filled         (queue_filled),
     .queue_ready          (queue_ready),
     .queue_head           (queue_head),
     .link_bypass          (link_bypass),
@@ -434,6 +436,7 @@ module tde_slice
   tde_queue_arbiter u_arbiter (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .queue_filled       (queue_filled),
     .queue_ready        (queue_ready),
     .queue_head         (queue_head),
     .link_bypass        (link_bypass),

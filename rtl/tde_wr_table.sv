@@ -55,6 +55,7 @@ module tde_wr_table
   input  logic                                   wb_error,
 
   // Queue arbiter
+  output logic [QUEUES_PER_SLICE-1:0]            queue_filled,
   output logic [QUEUES_PER_SLICE-1:0]            queue_ready,
   output logic [QUEUES_PER_SLICE*WR_SLOT_BITS-1:0] queue_head,
   output logic [QUEUES_PER_SLICE-1:0]            link_bypass,
@@ -99,7 +100,6 @@ module tde_wr_table
   logic [W-1:0]                 fetch_next [WR_SLOTS];
 
   // Per-queue lists
-  logic [Q-1:0]                 queue_filled;
   logic [W-1:0]                 queue_first [Q];
   logic [W-1:0]                 queue_last [Q];
   logic [Q-1:0]                 fetch_filled;
