@@ -45,6 +45,7 @@ module tde_ring_node
   logic [2:0]  in_hop;
   logic [2:0]  pass_hop;
   logic        take_frame;
+  logic        holding;
   logic        pass_word;
   logic        send_word;
   logic [15:0] pass_data;
@@ -85,6 +86,7 @@ module tde_ring_node
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       state <= NODE_IDLE;
+      holding <= 1'b0;
       request <= 1'b0;
       send_index <= 2'd0;
     end else begin
@@ -92,6 +94,7 @@ module tde_ring_node
         NODE_IDLE: begin
           if (take_frame) begin
             state <= NODE_RECEIVE;
+            holding <= 1'b1;
           end
         end
         NODE_RECEIVE: begin
@@ -116,6 +119,7 @@ module tde_ring_node
           send_index <= send_index + 2'd1;
           if (send_index == 2'd2) begin
             state <= NODE_IDLE;
+            holding <= 1'b0;
           end
         end
       endcase
@@ -153,7 +157,8 @@ module tde_ring_node
     end
   end
 
-  assign ring_holding = (state != NODE_IDLE);
+  // Drive the holding level from its own flop, since the core domain synchronizes it
+  assign ring_holding = holding;
 
   // Cross the request into the core domain
   tde_sync #(

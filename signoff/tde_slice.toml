@@ -55,3 +55,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# Clock-domain crossings of the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.acknowledge_core", "u_ring.holding"]
+reason = "request and acknowledge of the ring node's four-phase handshake, and its holding level, each a single flop into a tde_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_addr", "u_ring.held_write", "u_ring.held_data"]
+to = ["u_ring.reg_addr", "u_ring.reg_write", "u_ring.reg_wdata"]
+reason = "held stable in the ring domain while the request is high; the core copies them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.result_data", "u_ring.result_miss"]
+to = ["u_ring.ring_out_data"]
+reason = "held stable in the core domain while the acknowledge is high; the ring side sends them after the synchronized acknowledge rises"
