@@ -174,6 +174,9 @@ module tde_tb;
   longint packets_seen = 0;
   bit log_egress = 1'b0;
   int egress_slice_log [$];
+  int egress_queue_log [$];
+  int egress_depth_log [$];
+  int watched_queues [2] = '{0, 0};
   longint egress_last_cycles [$];
   bit quiet_window = 1'b0;
   longint slice_beats [SLICES];
@@ -561,6 +564,9 @@ module tde_tb;
     packet_request.first_valid_cycle = cycle;
     if (log_egress) begin
       egress_slice_log.push_back(packet_request.slice);
+      egress_queue_log.push_back(packet_request.global_queue);
+      egress_depth_log.push_back(board.waiting[watched_queues[0]].size() < board.waiting[watched_queues[1]].size()
+                                 ? board.waiting[watched_queues[0]].size() : board.waiting[watched_queues[1]].size());
     end
   endfunction
 
@@ -1018,13 +1024,28 @@ module tde_tb;
     repeat (count) @(posedge ring_clk);
   endtask
 
+  // Test the WR handle in its own branch, because the simulator drops a handle comparison from a wider OR
+  function automatic bit work_pending();
+    if (work_current != null) begin
+      return 1'b1;
+    end
+    return work_queue.size() > 0;
+  endfunction
+
+  function automatic bit engine_busy();
+    if (work_pending()) begin
+      return 1'b1;
+    end
+    return board.outstanding() > 0 || reads_in_flight > 0 || in_packet || stray_beats.size() > 0 || feeding;
+  endfunction
+
   task automatic wait_until_sent(longint limit);
     longint start;
     start = cycle;
-    while ((work_queue.size() > 0 || work_current != null) && cycle - start < limit) begin
+    while (work_pending() && cycle - start < limit) begin
       @(posedge core_clk);
     end
-    if (work_queue.size() > 0 || work_current != null) begin
+    if (work_pending()) begin
       fail($sformatf("work port stalled: %0d WRs not accepted after %0d cycles", work_queue.size() + 1, limit));
     end
   endtask
@@ -1036,11 +1057,10 @@ module tde_tb;
     if (injecting("reads_open")) begin
       reads_in_flight++;
     end
-    while ((work_queue.size() > 0 || work_current != null || board.outstanding() > 0 || reads_in_flight > 0
-            || in_packet || stray_beats.size() > 0 || feeding) && cycle - start < limit) begin
+    while (engine_busy() && cycle - start < limit) begin
       @(posedge core_clk);
     end
-    if (board.outstanding() > 0 || work_queue.size() > 0 || work_current != null || in_packet || feeding) begin
+    if (work_pending() || board.outstanding() > 0 || in_packet || feeding) begin
       fail($sformatf("engine did not drain in %0d cycles: %0d packets awaited (%s), %0d WRs unsent, %0d reads open",
                      limit, board.outstanding(), board.list_outstanding(4), work_queue.size(), reads_in_flight));
     end else if (reads_in_flight > 0) begin

@@ -69,43 +69,70 @@ task automatic test_workload();
 endtask
 
 // Inline-only latency into an idle engine and a stopped slice
+// Every length from 1 to 256 bytes goes once into a running slice and once into a stopped one, the
+// slice turning with the length. A gap of 100 cycles is well past GATE_HOLD_CYCLES, so the clock stops.
 task automatic test_latency();
-  int sizes [$];
   int worst;
   int limit;
   int latency;
   int gap;
+  int measured;
+  int slice;
+  longint start;
   string listing;
   WorkRequest request;
-  watchdog_cycles = 40000;
-  sizes = '{1, 32, 33, 64, 96, 128, 160, 192, 224, 255, 256};
+  watchdog_cycles = 80000;
   worst = 0;
+  measured = 0;
   limit = 16;
   if (injecting("latency")) begin
     limit = 8;
   end
-  for (int s = 0; s < SLICES; s++) begin
-    for (int round = 0; round < 2; round++) begin
-      listing = "";
-      foreach (sizes[i]) begin
-        gap = round == 0 ? 4 : 100;
-        wait_cycles(gap);
-        request = inline_request(s * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), sizes[i]);
-        send(request);
-        wait_drained(2000);
+  for (int round = 0; round < 2; round++) begin
+    gap = round == 0 ? 4 : 100;
+    listing = "";
+    for (int length = 1; length <= MAX_INLINE_BYTES; length++) begin
+      slice = length % SLICES;
+      wait_cycles(gap);
+      request = inline_request(slice * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), length);
+      send(request);
+
+      // Wait for the first egress beat, then for the drain
+      start = cycle;
+      while (request.first_valid_cycle < 0 && cycle - start < 1000) begin
+        @(posedge core_clk);
+      end
+      if (length == 77 && injecting("unmeasured")) begin
+        request.first_valid_cycle = -1;
+      end
+      wait_drained(2000);
+
+      // Measure from acceptance to the first valid beat
+      if (request.accepted_cycle < 0 || request.first_valid_cycle < 0) begin
+        fail($sformatf("no latency measured for the inline WR of %0d bytes to slice %0d: accepted at %0d, first egress_tvalid at %0d",
+                       length, slice, request.accepted_cycle, request.first_valid_cycle));
+        listing = {listing, " -"};
+      end else begin
         latency = int'(request.first_valid_cycle - request.accepted_cycle);
+        measured++;
         listing = {listing, $sformatf(" %0d", latency)};
         if (latency > worst) begin
           worst = latency;
         end
-        if (latency > limit) begin
+        if (latency < 1 || latency > limit) begin
           fail($sformatf("inline WR of %0d bytes to slice %0d after %0d idle cycles: first egress_tvalid %0d cycles after acceptance",
-                         sizes[i], s, gap, latency));
+                         length, slice, gap, latency));
         end
       end
-      $display("latency: slice %0d, %s, cycles by size:%s, worst so far %0d", s,
-               round == 0 ? "clock running" : "clock stopped", listing, worst);
+      if (length % 32 == 0) begin
+        $display("latency: %s, %0d to %0d bytes:%s", round == 0 ? "clock running" : "clock stopped", length - 31,
+                 length, listing);
+        listing = "";
+      end
     end
+  end
+  if (measured != 2 * MAX_INLINE_BYTES) begin
+    fail($sformatf("latency measured for %0d of %0d inline WRs", measured, 2 * MAX_INLINE_BYTES));
   end
   $display("FIGURE inline_latency_cycles %0d", worst);
   test_full_rate();
@@ -675,6 +702,7 @@ task automatic test_config();
     ring_write(0, 'h004 + s, 16'h0001);
   end
   test_lone_queues();
+  test_queue_shares();
   end_checks();
 endtask
 
@@ -696,6 +724,89 @@ task automatic test_lone_queues();
   end
   egress_ready_percent = 100;
   $display("config: three packets sent alone on each of the %0d queues", QUEUES);
+endtask
+
+// Deficit round robin between two busy queues of slice 1 with quanta 1 and 3
+// A busy queue of one-beat packets stops at a deficit of -1, so after a refill it holds q - 1 and sends exactly
+// q packets a round. A window of R refills starts inside a round entered with at most the ceiling 2q, which
+// sends up to 2q + 1, and ends inside a round of at most q. Each queue then sends q*(R - 1) + e packets, e from
+// 0 to 3q + 1, so the count of the quantum-3 queue minus three times the count of the quantum-1 queue lies
+// in -3*(3*1 + 1) to 1*(3*3 + 1), that is -12 to 10. A queue counts as busy while it holds at least LOWEST
+// WRs not yet on egress, one more than the FIFO, the top's buffer and the sequencer can hold picked.
+task automatic test_queue_shares();
+  localparam int WINDOW = 64;
+  localparam int SKIP = 16;
+  localparam int LOWEST = EGRESS_FIFO_BEATS + EGRESS_CREDITS + 2;
+  int low;
+  int high;
+  int quanta [2];
+  int counts [2];
+  int taken;
+  int difference;
+  string order;
+  low = QUEUES_PER_SLICE + 5;
+  high = QUEUES_PER_SLICE + 9;
+  quanta = '{1, 3};
+
+  // Set the quanta, swapped when a bad input is injected
+  if (injecting("share")) begin
+    quanta = '{3, 1};
+  end
+  ring_write(2, low % QUEUES_PER_SLICE, 16'(quanta[0]));
+  ring_write(2, high % QUEUES_PER_SLICE, 16'(quanta[1]));
+
+  // Load both queues evenly while egress is held
+  egress_hold = 1'b1;
+  for (int i = 0; i < WR_SLOTS; i++) begin
+    send(inline_request(i % 2 == 1 ? high : low, random.range(1, 32)));
+  end
+  wait_until_sent(2000);
+  wait_cycles(50);
+
+  // Release egress at 40% and feed both queues at 1:3
+  watched_queues = '{low, high};
+  egress_queue_log.delete();
+  egress_depth_log.delete();
+  log_egress = 1'b1;
+  egress_ready_percent = 40;
+  egress_hold = 1'b0;
+  for (int i = 0; i < 4 * 40; i++) begin
+    send(inline_request(i % 4 == 0 ? low : high, random.range(1, 32)));
+  end
+  wait_drained(5000);
+  log_egress = 1'b0;
+  egress_ready_percent = 100;
+
+  // Count both queues over a window in which both keep a backlog beyond the egress path
+  counts = '{0, 0};
+  taken = 0;
+  order = "";
+  foreach (egress_queue_log[i]) begin
+    if (egress_queue_log[i] != low && egress_queue_log[i] != high) begin
+      fail($sformatf("queue %0d sent a packet while slice 1 held only queues %0d and %0d", egress_queue_log[i], low, high));
+    end else if (i >= SKIP && taken < WINDOW && egress_depth_log[i] >= LOWEST) begin
+      counts[egress_queue_log[i] == high ? 1 : 0]++;
+      order = {order, egress_queue_log[i] == high ? "b" : "a"};
+      taken++;
+    end else if (taken > 0 && taken < WINDOW) begin
+      break;
+    end
+  end
+  difference = counts[1] - 3 * counts[0];
+  $display("");
+  $display("config: quanta %0d and %0d on queues %0d and %0d of slice 1 gave the order %s", quanta[0], quanta[1],
+           low % QUEUES_PER_SLICE, high % QUEUES_PER_SLICE, order);
+  if (taken < WINDOW) begin
+    fail($sformatf("queues with quanta 1 and 3 stayed busy for only %0d of the %0d packets counted", taken, WINDOW));
+  end
+  if (difference < -12 || difference > 10) begin
+    fail($sformatf("queues with quanta 1 and 3 sent %0d and %0d one-beat packets while both were busy, outside 1:3 by %0d",
+                   counts[0], counts[1], difference));
+  end
+
+  // Restore the default quanta
+  ring_write(2, low % QUEUES_PER_SLICE, 16'(DEFAULT_QUANTUM_BEATS));
+  ring_write(2, high % QUEUES_PER_SLICE, 16'(DEFAULT_QUANTUM_BEATS));
 endtask
 
 // Staging deadlocks
