@@ -30,7 +30,7 @@ MACRO_LIBS = $(foreach macro,$(tde_slice_MACROS) $(tde_top_MACROS),$(KIT_LIB_DIR
 stamp = mkdir -p $(dir $(1)) && { sha256sum $(2); echo '$(3) $(TOOL_VERSIONS)'; } | sha256sum > $(1).new && \
   { cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1); }
 
-.PHONY: all synth-slice place-slice route-slice synth-top place-top route-top ci-flow equivalence-slice early check-floorplan check-top check-floorplan-fault FORCE
+.PHONY: all synth-slice place-slice route-slice views-slice synth-top place-top route-top signoff ci-flow equivalence-slice early check-floorplan check-top check-floorplan-fault FORCE
 all: place-slice
 
 # Synthesis
@@ -49,7 +49,7 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 STAGES := 2_1_floorplan:floorplan 2_2_scan:scan_swap 2_3_macros:macros 2_4_pins:pins 2_5_tapcells:tapcells 2_6_pdn:pdn \
   3_1_place_skeleton:global_place 3_2_scan_stitch:scan_stitch 3_3_place:place 3_4_detail_place:detail_place \
   4_1_clock_tree:clock_tree 5_1_global_route:global_route 5_2_detail_route:detail_route 6_1_fill:fill 6_final:final
-FLOW_COMMON := flow/load.tcl flow/clock_root.tcl
+FLOW_COMMON := flow/load.tcl flow/clock_root.tcl flow/report.tcl
 
 define stage
 $(BUILD)/flow_$(1)/$(3).inputs: $(2) $(5) FORCE
@@ -71,13 +71,36 @@ endef
 $(eval $(call stages,tde_slice,))
 $(eval $(call stages,tde_top,$(SLICE_VIEWS)))
 
-# Slice views for the top, from its latest layout, one corner a session
-$(SLICE_VIEWS) &: $(SLICE)/3_4_detail_place.odb flow/views.tcl constraints/tde_slice.func.sdc
+# Slice views for the top, from its routed layout, one corner a session
+$(SLICE)/views.inputs: $(SLICE)/6_final.odb FORCE
+	@$(call stamp,$@,$(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/views.tcl flow/load.tcl flow/settings/tde_slice.tcl constraints/tde_slice.func.sdc,views)
+$(SLICE_VIEWS) &: $(SLICE)/views.inputs
 	@mkdir -p $(SLICE)/views
 	@for view in SS:slow TT:typical FF:fast; do \
-	  FLOW_TOP=tde_slice FLOW_SETTINGS=flow/settings/tde_slice.tcl FLOW_SCRIPTS=flow FLOW_INPUT=$< \
+	  echo "views: tde_slice $${view##*:}"; \
+	  FLOW_TOP=tde_slice FLOW_SETTINGS=flow/settings/tde_slice.tcl FLOW_SCRIPTS=flow FLOW_INPUT=$(SLICE)/6_final.odb \
 	  FLOW_SDC=constraints/tde_slice.func.sdc FLOW_VIEWS=$(SLICE)/views FLOW_CORNER=$${view%%:*} FLOW_ROLE=$${view##*:} \
 	  $(call layout,flow/views.tcl,$(SLICE)/logs/views_$${view##*:}.log); done
+
+# GDS of each level: the routed DEF with the kit's cells, the slices' GDS at the top
+# The SRAMs have no layout in the kit, so they stay black boxes that signoff takes as their LEF pins.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+tde_slice_BLOCK_GDS :=
+tde_top_BLOCK_GDS := tde_slice:$(SLICE)/6_final.gds
+tde_top_BLOCK_LEFS := $(SLICE)/views/tde_slice.lef
+define gds
+$(BUILD)/flow_$(1)/6_final.gds.inputs: $(BUILD)/flow_$(1)/6_final.odb $(foreach block,$($(1)_BLOCK_GDS),$(lastword $(subst :, ,$(block)))) FORCE
+	@$$(call stamp,$$@,$(BUILD)/flow_$(1)/6_final.def flow/merge_gds.py $($(1)_BLOCK_LEFS) $(foreach block,$($(1)_BLOCK_GDS),$(lastword $(subst :, ,$(block)))),gds)
+$(BUILD)/flow_$(1)/6_final.gds: $(BUILD)/flow_$(1)/6_final.gds.inputs
+	@echo "gds: $(1)"
+	@python3 flow/merge_gds.py --def $(BUILD)/flow_$(1)/6_final.def --top $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(KIT_LEFS) $(foreach macro,$($(1)_MACROS),$(KIT_DIR)/lef/$(macro).lef) $($(1)_BLOCK_LEFS) --cells $(KIT_GDS) \
+	  $(foreach block,$($(1)_BLOCK_GDS),--block $(subst :, ,$(block))) --allow-empty 'fakeram.*' --out $$@ \
+	  > $(BUILD)/flow_$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/flow_$(1)/logs/gds.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds,$(level))))
 
 # Pictures
 %.png: %.def flow/picture.tcl
@@ -89,11 +112,14 @@ $(SLICE_VIEWS) &: $(SLICE)/3_4_detail_place.odb flow/views.tcl constraints/tde_s
 synth-slice: $(SLICE)/synth/netlist.v
 place-slice: $(SLICE)/3_4_detail_place.odb $(SLICE)/3_4_detail_place.png
 	@tail -3 $(SLICE)/logs/3_4_detail_place.log
-route-slice: $(SLICE)/6_final.odb
+route-slice: $(SLICE)/6_final.gds $(SLICE)/6_final.png
+	@grep -E '^(final|worst|tns|Design)' $(SLICE)/logs/6_final.log
+views-slice: $(SLICE_VIEWS)
 synth-top: $(TOP)/synth/netlist.v
 place-top: $(TOP)/3_4_detail_place.odb $(TOP)/3_4_detail_place.png
 	@tail -3 $(TOP)/logs/3_4_detail_place.log
-route-top: $(TOP)/6_final.odb
+route-top: $(TOP)/6_final.gds $(TOP)/6_final.png
+	@grep -E '^(final|worst|tns|Design)' $(TOP)/logs/6_final.log
 
 # Layout checks on a placed level: $(call check_layout,level,checkpoint,fault case)
 check_layout = FLOW_TOP=$(1) FLOW_SETTINGS=flow/settings/$(1).tcl FLOW_SCRIPTS=flow FLOW_INPUT=$(2) FLOW_CASE=$(3) FLOW_SDC=constraints/$(1).func.sdc \
@@ -121,7 +147,7 @@ equivalence-slice: $(SLICE)/3_3_place.odb
 	@$(call prove,tde_slice,$(SLICE_RTL),$(SLICE)/3_3_place.odb,scan_out,core_clk ring_clk,$(tde_slice_RESETS),$(SLICE))
 
 # Constraints and taps of each level before routing
-early: $(SLICE)/3_3_place.odb $(TOP)/synth/netlist.v $(SLICE_VIEWS)
+early: $(SLICE)/3_3_place.odb $(TOP)/synth/netlist.v
 	signoff run signoff/tde_slice.toml --early $(SLICE)/3_3_place.def
 	signoff run signoff/tde_top.toml --early $(if $(wildcard $(TOP)/3_3_place.def),$(TOP)/3_3_place.def,$(TOP)/synth/netlist.v)
 
@@ -136,6 +162,14 @@ bench-top:
 mutants:
 	signoff run signoff/tde_top.toml --only mutants --out $(SIGNOFF_OUT)/tde_top_mutants
 
+# Sign-off of every level, the slice first, because the top's check of its levels reads the slice's run
+# The top runs even where the slice fails, so that one call reports both levels.
+signoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds
+	@status=0; \
+	signoff run signoff/tde_slice.toml --out $(BUILD)/signoff/tde_slice -j $(THREADS) || status=1; \
+	signoff run signoff/tde_top.toml --out $(BUILD)/signoff/tde_top -j $(THREADS) || status=1; \
+	exit $$status
+
 # Continuous integration: every step runs, and the summary line counts them
 CI_STEPS := bench-slice bench-top mutants ci-flow equivalence-slice early
 .PHONY: ci bench-slice bench-top mutants
@@ -147,3 +181,6 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Checks of targets outside the sign-off
+include tests/checks.mk

@@ -13,20 +13,40 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
-# One corner, the slow one unless the step names another
-# Read the kit's cells first, because the first library sets the units of the constraints.
-set corner [expr {[info exists env(FLOW_CORNER)] && $env(FLOW_CORNER) ne "" ? $env(FLOW_CORNER) : "SS"}]
-foreach vt {R L} {
-  foreach view [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz OA_${vt}VT_${corner}_nldm_211120.lib.gz \
-                     SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz SEQ_${vt}VT_${corner}_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$view
+# Corners
+# A stage that repairs hold names its corners in flow_corners before this file. Otherwise the session has one corner,
+# the slow one unless the step names another. The first library read sets the units, so the kit's cells come first.
+set corner_roles {SS slow TT typical FF fast}
+if {![info exists flow_corners]} {
+  set flow_corners [list [expr {[info exists env(FLOW_CORNER)] && $env(FLOW_CORNER) ne "" ? $env(FLOW_CORNER) : "SS"}]]
+}
+set corner [lindex $flow_corners 0]
+if {[llength $flow_corners] > 1} {
+  define_corners {*}[lmap each $flow_corners { dict get $corner_roles $each }]
+}
+proc read_view {file each} {
+  if {[llength $::flow_corners] > 1} {
+    read_liberty -corner [dict get $::corner_roles $each] $file
+  } else {
+    read_liberty $file
   }
 }
-foreach macro $macro_masters {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-foreach lib $block_libs {
-  read_liberty $lib
+
+# Read each corner's views
+# The SRAMs have a typical view only, which serves every corner.
+foreach each $flow_corners {
+  foreach vt {R L} {
+    foreach view [list AO_${vt}VT_${each}_nldm_211120.lib.gz INVBUF_${vt}VT_${each}_nldm_220122.lib.gz OA_${vt}VT_${each}_nldm_211120.lib.gz \
+                       SIMPLE_${vt}VT_${each}_nldm_211120.lib.gz SEQ_${vt}VT_${each}_nldm_220123.lib] {
+      read_view $platform/lib/NLDM/asap7sc7p5t_$view $each
+    }
+  }
+  foreach macro $macro_masters {
+    read_view $platform/lib/NLDM/$macro.lib $each
+  }
+  foreach view $block_views {
+    read_view $view.[dict get $corner_roles $each].lib $each
+  }
 }
 
 # Previous stage

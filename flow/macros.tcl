@@ -30,14 +30,69 @@ proc size_of {inst} {
 proc snap {value origin step} {
   expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
-proc put {inst x y orient} {
-  global core_left core_bottom site_width row_height
-  set x [snap $x $core_left $site_width]
-  set y [snap $y $core_bottom $row_height]
+
+# Find the grids that a macro's corner must meet, in database units
+# Besides the site and row grid, each pin layer needs the macro's pins on its tracks, or the router finds no way in.
+# Every axis gets a list of {pitch remainder} pairs.
+proc grid_rules {inst orient} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set core [$block getCoreArea]
+  set site [expr {round($::site_width * $::micron)}]
+  set row [expr {round($::row_height * $::micron)}]
+  set rules [dict create x [list [list $site [expr {[$core xMin] % $site}]]] y [list [list $row [expr {[$core yMin] % $row}]]]]
+  set seen {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] in $seen} continue
+        lappend seen [$layer getName]
+        set tracks [$block findTrackGrid $layer]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          set axis y
+          lassign [$tracks getGridPatternY 0] origin count pitch
+          set center [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$orient in {MX R180}} { set center [expr {[$master getHeight] - $center}] }
+        } else {
+          set axis x
+          lassign [$tracks getGridPatternX 0] origin count pitch
+          set center [expr {([$box xMin] + [$box xMax]) / 2}]
+          if {$orient in {MY R180}} { set center [expr {[$master getWidth] - $center}] }
+        }
+        dict lappend rules $axis [list $pitch [expr {($origin - $center) % $pitch}]]
+      }
+    }
+  }
+  return $rules
+}
+
+# Move a coordinate in one direction to the first place that meets all its grids
+proc meet {value rules direction} {
+  for {set step 0} {$step < 100000} {incr step} {
+    set place [expr {$value + $direction * $step}]
+    set met 1
+    foreach rule $rules {
+      lassign $rule pitch remainder
+      if {$place % $pitch != $remainder} { set met 0; break }
+    }
+    if {$met} { return $place }
+  }
+  error "macros: no place meets the grids $rules"
+}
+
+# Place a macro at or below and left of a point, or in the given directions
+proc put {inst x y orient {x_direction -1} {y_direction -1}} {
+  set rules [grid_rules $inst $orient]
+  set x [meet [expr {round($x * $::micron)}] [dict get $rules x] $x_direction]
+  set y [meet [expr {round($y * $::micron)}] [dict get $rules y] $y_direction]
+  set x [expr {$x / $::micron}]
+  set y [expr {$y / $::micron}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus LOCKED
   puts [format "macros: %-40s %-18s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
-  return $x
+  return [list $x $y]
 }
 
 if {$env(FLOW_TOP) eq "tde_slice"} {
@@ -61,19 +116,18 @@ if {$env(FLOW_TOP) eq "tde_slice"} {
   set x [expr {$core_right - $width}]
   foreach bank [lreverse $banks] {
     lassign $bank west east
-    set x [put $east $x $top R0]
-    set x [put $west [expr {$x - $macro_channel - $width}] $top MY]
-    set x [expr {$x - $width}]
+    set x [lindex [put $east $x $top R0] 0]
+    set x [lindex [put $west [expr {$x - $macro_channel - $width}] $top MY] 0]
+    set x [expr {$x - $width - $macro_gap}]
   }
 
   # Stack the inline and gather stores at the west end, near the intake
   set inline [macros_of fakeram7_64x256]
   set gather [macros_of fakeram7_128x64]
   lassign [size_of $inline] width height
-  put $inline $core_left [expr {$core_top - $height}] MY
-  set below [expr {$core_top - $height}]
+  lassign [put $inline $core_left [expr {$core_top - $height}] MY 1 -1] -> below
   lassign [size_of $gather] width height
-  put $gather $core_left [expr {$below - $height}] MY
+  put $gather $core_left [expr {$below - $height - $macro_gap}] MY 1 -1
 
 } else {
 
@@ -90,9 +144,9 @@ if {$env(FLOW_TOP) eq "tde_slice"} {
     regexp {(\d+)$} [$inst getName] -> index
     set x [expr {$index % 2 ? $east : $west}]
     if {$index < 2} {
-      put $inst $x $lower MX
+      put $inst $x $lower MX 1 1
     } else {
-      put $inst $x $spine_top R0
+      put $inst $x $spine_top R0 1 1
     }
   }
 
@@ -100,7 +154,7 @@ if {$env(FLOW_TOP) eq "tde_slice"} {
   set x [expr {$core_left + $slice_margin + $pin_field_width}]
   foreach inst [macros_of fakeram_256x64] {
     lassign [size_of $inst] width height
-    set x [put $inst $x [expr {($spine_bottom + $spine_top - $height) / 2}] MY]
+    set x [lindex [put $inst $x [expr {($spine_bottom + $spine_top - $height) / 2}] MY 1 -1] 0]
     set x [expr {$x + $width + $macro_channel}]
   }
 

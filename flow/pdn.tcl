@@ -34,4 +34,41 @@ if {[info exists block_supply_layer]} {
 }
 
 pdngen
+
+# Record the bump sites
+# Each bump sits on the nearest top strap of its own net. The sites are written as sign-off's supply sources.
+if {[info exists bump_pitch]} {
+  set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  foreach net {VDD VSS} {
+    set columns($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $supply_pin_layer} continue
+        lappend columns($net) [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $micron}]
+      }
+    }
+    set columns($net) [lsort -real -unique $columns($net)]
+    set sources($net) {}
+  }
+  lassign $bump_offset x0 y0
+  set count 0
+  for {set row 0} {$y0 + $row * $bump_pitch < [$die yMax] / $micron} {incr row} {
+    for {set column 0} {$x0 + $column * $bump_pitch < [$die xMax] / $micron} {incr column} {
+      set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+      set x [expr {$x0 + $column * $bump_pitch}]
+      set nearest [lindex [lsort -real -index 0 [lmap strap $columns($net) { list [expr {abs($strap - $x)}] $strap }]] 0 1]
+      lappend sources($net) [format {["%s", %.3f, %.3f]} $supply_pin_layer $nearest [expr {$y0 + $row * $bump_pitch}]]
+      incr count
+    }
+  }
+  set report [open $env(FLOW_REPORTS)/bumps.toml w]
+  foreach net {VDD VSS} {
+    puts $report "sources.$net = \[[join $sources($net) {, }]\]"
+  }
+  close $report
+  puts "pdn: $count bumps, [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS"
+}
+
 write_db $env(FLOW_OUTPUT)

@@ -14,6 +14,34 @@ sdc = ["constraints/tde_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tde_top.shift.sdc"]
 
+[power]
+# Bumps on M9 at a 50 um pitch, VDD and VSS in turn along every row and column, each on a strap of its own net.
+# The power grid stage writes these sites to its report bumps.toml; they follow the die outline.
+sources.VDD = [
+  ["M9", 31.080, 25.000], ["M9", 131.080, 25.000], ["M9", 231.080, 25.000], ["M9", 331.080, 25.000],
+  ["M9", 431.080, 25.000], ["M9", 531.080, 25.000], ["M9", 81.080, 75.000], ["M9", 181.080, 75.000],
+  ["M9", 281.080, 75.000], ["M9", 381.080, 75.000], ["M9", 481.080, 75.000], ["M9", 31.080, 125.000],
+  ["M9", 131.080, 125.000], ["M9", 231.080, 125.000], ["M9", 331.080, 125.000], ["M9", 431.080, 125.000],
+  ["M9", 531.080, 125.000], ["M9", 81.080, 175.000], ["M9", 181.080, 175.000], ["M9", 281.080, 175.000],
+  ["M9", 381.080, 175.000], ["M9", 481.080, 175.000], ["M9", 31.080, 225.000], ["M9", 131.080, 225.000],
+  ["M9", 231.080, 225.000], ["M9", 331.080, 225.000], ["M9", 431.080, 225.000], ["M9", 531.080, 225.000],
+  ["M9", 81.080, 275.000], ["M9", 181.080, 275.000], ["M9", 281.080, 275.000], ["M9", 381.080, 275.000],
+  ["M9", 481.080, 275.000], ["M9", 31.080, 325.000], ["M9", 131.080, 325.000], ["M9", 231.080, 325.000],
+  ["M9", 331.080, 325.000], ["M9", 431.080, 325.000], ["M9", 531.080, 325.000],
+]
+sources.VSS = [
+  ["M9", 76.080, 25.000], ["M9", 176.080, 25.000], ["M9", 276.080, 25.000], ["M9", 376.080, 25.000],
+  ["M9", 476.080, 25.000], ["M9", 26.080, 75.000], ["M9", 126.080, 75.000], ["M9", 226.080, 75.000],
+  ["M9", 326.080, 75.000], ["M9", 426.080, 75.000], ["M9", 526.080, 75.000], ["M9", 76.080, 125.000],
+  ["M9", 176.080, 125.000], ["M9", 276.080, 125.000], ["M9", 376.080, 125.000], ["M9", 476.080, 125.000],
+  ["M9", 26.080, 175.000], ["M9", 126.080, 175.000], ["M9", 226.080, 175.000], ["M9", 326.080, 175.000],
+  ["M9", 426.080, 175.000], ["M9", 526.080, 175.000], ["M9", 76.080, 225.000], ["M9", 176.080, 225.000],
+  ["M9", 276.080, 225.000], ["M9", 376.080, 225.000], ["M9", 476.080, 225.000], ["M9", 26.080, 275.000],
+  ["M9", 126.080, 275.000], ["M9", 226.080, 275.000], ["M9", 326.080, 275.000], ["M9", 426.080, 275.000],
+  ["M9", 526.080, 275.000], ["M9", 76.080, 325.000], ["M9", 176.080, 325.000], ["M9", 276.080, 325.000],
+  ["M9", 376.080, 325.000], ["M9", 476.080, 325.000],
+]
+
 [[timing.port]]
 name = "core_clk"
 driver = "BUFx2_ASAP7_75t_R"

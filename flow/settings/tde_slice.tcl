@@ -3,7 +3,7 @@
 # Design
 set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_128x64}
 set block_lefs {}
-set block_libs {}
+set block_views {}
 
 # Floorplan
 # Scan, repair, hold buffers and the clock tree add about 15% to the cell area of the scan netlist.
@@ -23,6 +23,8 @@ set macro_orients {fakeram_256x128 {R0 MY} fakeram7_64x256 {R0 MY} fakeram7_128x
 set macro_halo 2.0
 set row_halo {2.0 2.0}
 set macro_channel 20.0
+# Macros that stand back to back keep their M4 supply pins and obstructions apart.
+set macro_gap 0.5
 
 # Pins
 # Every port is on the south edge, in interface order from west to east, with core_clk at the middle.
@@ -68,8 +70,10 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # Clock tree and repair
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 30
-set hold_margin 10
+# Hold is repaired to 15 ps over the limit, because extracted wires and the flat timing of the top read a few ps worse.
+set hold_margin 15
 
 # Routing and fill
 set route_adjustment 0.25
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill takes each threshold's own cells, because a gap may only take the implant of the cells beside it.
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

@@ -3,7 +3,7 @@
 # Design
 set macro_masters {fakeram_256x64}
 set block_lefs {build/flow_tde_slice/views/tde_slice.lef}
-set block_libs {build/flow_tde_slice/views/tde_slice.slow.lib}
+set block_views {build/flow_tde_slice/views/tde_slice}
 
 # Floorplan
 # The outline follows from the slices: two above and two below the spine, a plain channel between west and east.
@@ -43,20 +43,25 @@ set side_layers {left {M4 M6} right {M4 M6} bottom {M3 M5 M7}}
 set south_pin_span 80.0
 
 # Power grid
-# Straps are given as layer, width, spacing and offset in um. M9 carries the bumps at a 50 um pitch, VDD and VSS in
-# turn, and neither M8 nor M9 carries a signal.
+# Straps are given as layer, width, spacing and offset in um. Neither M8 nor M9 carries a signal.
+# M9 straps run in VDD and VSS pairs every 50 um, so that a bump of either net can sit on any column of the bump grid.
 set rail_layers {M1 M2}
 set straps {
   M5 0.12 0.072 0.300
   M6 0.288 0.096 0.513
   M7 0.544 4.856 2.0
   M8 1.6 10.9 6.0
-  M9 1.6 48.4 25.0
+  M9 1.6 3.4 25.0
 }
-set strap_pitches {M5 5.4 M6 5.4 M7 10.8 M8 25.0 M9 100.0}
+set strap_pitches {M5 5.4 M6 5.4 M7 10.8 M8 25.0 M9 50.0}
 set cut_pitch {M7 0.078 M9 0.114}
 set supply_pin_layer M9
 set block_supply_layer M6
+
+# Bumps
+# They stand on a 50 um grid over the die, VDD and VSS in turn along every row and column.
+set bump_pitch 50.0
+set bump_offset {25.0 25.0}
 
 # Scan
 # The top's own chains take the ports after the slices' chains; the last one holds the ring-domain flops.
@@ -73,8 +78,10 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # Clock tree and repair
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 30
-set hold_margin 10
+# Hold is repaired to 15 ps over the limit, because extracted wires read a few ps worse than the estimates.
+set hold_margin 15
 
 # Routing and fill
 set route_adjustment 0.25
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Fill takes each threshold's own cells, because a gap may only take the implant of the cells beside it.
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
