@@ -60,3 +60,31 @@ printf '%s\n' \
 cd $(realpath $(7)) && $(EQUIV_TOOL) --config proof/job.yaml
 endef
 comma := ,
+
+# Checks outside the sign-off, on at most four threads
+CHECK_THREADS := 4
+VERILATOR := verilator
+KIT_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+KIT_SEQUENTIAL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Two-state netlist bench: $(call netlist_bench,top,files,defines,folder)
+netlist_bench = timeout 3600 $(VERILATOR) --binary --timing -O1 -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-PINMISSING --top-module $(1) $(addprefix -D,$(3)) -Mdir $(4)/obj -o bench $(2) > $(4)/build.log 2>&1 \
+  || { tail -20 $(4)/build.log; echo "FAIL the netlist bench did not build"; exit 1; }
+netlist_run = timeout 1800 $(1)/obj/bench +verilator+seed+1 +verilator+rand+reset+2 > $(1)/sim.log 2>&1 \
+  || { tail -20 $(1)/sim.log; echo "FAIL the netlist bench crashed or timed out"; exit 1; }
+
+# Four-state RTL run: $(call four_state_run,top,file list,folder,plusargs)
+four_state_run = timeout 1200 $(SIM_TOOL) sim -f $(2) -v $(KIT_SEQUENTIAL_MODELS) --top $(1) --seed 1 $(4) > $(3)/sim.log 2>&1
+
+# RTL bench traced at the macro enables: $(call traced_bench,top,files,include folders,folder)
+# Tracing stops everywhere but in the macro instances, to keep the trace small.
+define traced_bench
+printf '`verilator_config\ntracing_off -scope "*"\ntracing_on -scope "*u_macro*"\n' > $(4)/macros.vlt
+timeout 3600 $(VERILATOR) --cc --exe --build --timing --trace -O2 -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  --prefix Vbench --top-module $(1) $(addprefix -I,$(3)) -Mdir $(4)/obj -o bench $(4)/macros.vlt $(2) \
+  $(abspath tests/trace_main.cpp) > $(4)/build.log 2>&1 || { tail -20 $(4)/build.log; echo "FAIL the traced bench did not build"; exit 1; }
+endef
+traced_run = timeout 900 $(1)/obj/bench +verilator+seed+1 $(2) +vcd=$(3) > $(4) 2>&1 \
+  || { tail -20 $(4); echo "FAIL the traced bench crashed or timed out"; exit 1; }
