@@ -184,3 +184,13 @@ ci:
 
 # Checks of targets outside the sign-off
 include tests/checks.mk
+
+# Pictures for the documents, drawn from each level's routed DEF
+doc/images/%.png: $(BUILD)/flow_%/6_final.def flow/picture.tcl
+	@mkdir -p doc/images
+	@PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1400 PICTURE_LEFS="$(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram*.lef) $(wildcard $(SLICE)/views/tde_slice.lef)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(BUILD)/picture_$*.log 2>&1
+	@echo "picture: $@"
+pictures: doc/images/tde_slice.png doc/images/tde_top.png
+.PHONY: pictures
+.PRECIOUS: %.def

@@ -1,39 +1,61 @@
 # Transmit data engine
 
-The transmit data engine assembles the egress packets of one 200G RDMA NIC port from the inline bytes of its work requests and from payload that it reads from host memory. It is built in ASAP7 at 1.0 GHz, as four hardened slices of 32 send queues each around a shared spine, with about 112,000 cells and 26 SRAM macros. The design is not signed off yet.
+The transmit data engine assembles the egress packets of one 200G RDMA NIC port from the inline bytes of its work requests and from payload that it reads from host memory. It is built in ASAP7 at 1.0 GHz as four hardened slices (`tde_slice`) of 32 send queues each, placed around a spine that holds the shared logic (`tde_top`), with 26 SRAM macros. **The design is not signed off.** The slice's routed database passes most of the sign-off; the open items are listed below and in signoff/pending.
 
-*Layout picture: added from the first routed run.*
+![Routed slice](doc/images/tde_slice.png)
+
+The routed slice, 269.5 x 134.7 um: the four staging SRAMs stand in a row at the north-east, the inline and gather SRAMs at the north-west, and every port on the south edge. The top's picture is doc/images/tde_top.png. Both are drawn by `make pictures` from the routed DEFs.
 
 ## Targets
 
-| Target | Limit | Measured |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, hold 8 ps | not yet measured |
-| Ring clock, asynchronous to the core | 200 MHz, setup uncertainty 150 ps | not yet measured |
-| Modes | functional, and scan shift at 100 MHz on both clocks | not yet measured |
-| Scan | full scan, chains of at most 500 flops | not yet measured |
-| Completions in, read requests out | 550 ps in, 500 ps out | not yet measured |
-| Work requests in, egress out | 400 ps each way | not yet measured |
-| Configuration ring | 2.0 ns each way | not yet measured |
-| Slice utilization | 54% | not yet measured |
-| Channels between slices | at most 12 um | not yet measured |
-| SLVT cells | at most 28% | not yet measured |
-| Static IR drop per rail at 1.25 times full-load power | at most 3% | not yet measured |
-| Idle standard-cell power, clock tree included | at most 15% of full load, no SRAM enable asserted | not yet measured |
-| One slice at a quarter of line rate, three idle | at most 40% of full load, no macro of an idle slice enabled | not yet measured |
-| Flops behind a clock gate | at least 92% | not yet measured |
-| Egress throughput on the sustained workload, host latency up to 1,000 cycles | at least 31.68 bytes a cycle | not yet measured |
-| Inline-only packet, WR accepted to first egress beat | at most 16 cycles | not yet measured |
+Figures come from three runs, named in the last column:
+
+- **bench**: the testbench under `signoff run signoff/tde_top.toml --only lock,design,bench` on commit 8a3ad08;
+- **slice sign-off**: the whole `signoff run signoff/tde_slice.toml` on the slice routed from the RTL of commit 5a530e2 (later commits changed the RTL, so the numbers are that layout's);
+- **checks**: the project's own scripts (`make check-scan check-x check-targets`) on the routed netlists of commit 2af3e29's flow.
+
+Figures that rest on the SRAMs' typical-only timing views and on the macro powers of the specification are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | slice +55 ps (estimate); top not signed off, +13.4 ps by the flow's own timer | slice sign-off |
+| Hold, every corner | 8 ps uncertainty | slice +3.8 ps at FF (estimate); top +6.7 ps by the flow's timer | slice sign-off |
+| Ring clock | 200 MHz, 150 ps uncertainty | met in the slice | slice sign-off |
+| Scan shift mode | 100 MHz on both clocks | slice setup +7.49 ns, hold +3.8 ps | slice sign-off |
+| Full scan, chains | at most 500 flops, one domain each | 36 chains a slice, 176 in all, longest 471, every chain shifts | checks |
+| Port budgets | completions 550 in, reads 500 out, work and egress 400, ring 2,000 ps | slice ports met; top not signed off | slice sign-off |
+| Slice utilization | 54% | 52.5% | slice sign-off |
+| Channels between slices | at most 12 um | 10.91 um | checks |
+| SLVT cells | at most 28% | 0% (LVT 5.7% slice, 7.2% top) | checks |
+| Static IR drop at 1.25 x full load, both levels | at most 3% per rail | slice 0.47% at workload power (its share 0.5%, estimate); top not measured | slice sign-off |
+| Idle power, clock tree included | at most 15% of full load, no SRAM enable | no SRAM enable in the idle window; power not measured | checks |
+| One slice at a quarter rate | at most 40% of full load, no macro of an idle slice enabled | no macro of an idle slice enabled; power not measured | checks |
+| Flops behind a clock gate of their level | at least 92% | slice 96.7%, top 98.3% | checks |
+| Egress throughput, host latency 500 to 1,000 cycles | at least 31.68 bytes a cycle | 32.0 | bench |
+| Inline-only packet, WR accepted to first egress beat | at most 16 cycles | 16, at every size from 1 to 256 bytes, slice running or stopped | bench |
+| Size | about 25,000 cells a slice, 112,000 in all | 47,524 a slice, about 27,000 at the top | slice sign-off |
+| RTL coverage | 90% of lines and branches | 99.4% lines, 98.9% branches | slice sign-off |
+
+## Open items
+
+- Mutants: the bench catches 24 of 30 on the slice's draw and 25 of 30 on the top's (bar 26); control logic passes.
+- Gate-level simulation from random and all-ones starts: RTL assertions of the top fire before the synchronized reset takes hold.
+- Clock-domain crossings of the slice were listed after its sign-off run and have not been checked again; the top's are not listed yet.
+- The top's whole sign-off, flat timing across the levels, idle and one-slice power, and IR drop with both levels added have not been run.
+- The slice is about twice the planned cell count (runs/README.rst gives the breakdown and why `QUEUES_PER_SLICE` stays at 32).
 
 ## Build and test
 
-The tools that run each step, and their versions, are listed in tools/README.rst. The sign-off command `signoff` is a required tool.
+The tools that run each step, and their versions, are listed in tools/README.rst. The sign-off command `signoff` is a required tool, along with OpenROAD, Verilator and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | Runs the testbench on the RTL |
-| `make synth` | Synthesizes the slice and the top |
-| `make place` | Runs the layout through global placement |
-| `make signoff` | Rebuilds every level from a clean checkout to GDS and runs the sign-off |
+| `make ci` | The test command: the testbench and mutants under the sign-off, the slice through placement with its floorplan checks, equivalence of the placed slice with its RTL, and the early constraint checks of both levels |
+| `make place-slice`, `make place-top` | Synthesis and layout of a level through detailed placement |
+| `make route-slice`, `make route-top` | The same through routing, with the GDS |
+| `make check-scan check-x check-targets check-faults` | The project's own checks, and their bad inputs |
+| `make signoff` | Rebuilds every level to GDS and runs the whole sign-off on the slice, then the top |
 
-The specification, the interface, the integration notes and the design review are in doc/.
+A stage runs again only when the content of one of its inputs changes. Build results go to build/, which you can link to a folder outside the checkout.
+
+The specification, the interface, the integration notes and the design review are in doc/. The runs that decided something are recorded in runs/.
