@@ -72,6 +72,39 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 27,338
      - -
      - `Second placement`_
+   * - 4
+     - slice
+     - final, GDS
+     - +48.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 47,524
+     - 10,972
+     - `Routing both levels`_
+   * - 4
+     - top
+     - final, GDS
+     - +13.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - about 27,000
+     - -
+     - `Routing both levels`_
+   * - 5
+     - slice
+     - whole sign-off
+     - +55.0
+     - 0
+     - +3.8
+     - -
+     - 0
+     - 47,524
+     - 10,972
+     - `Sign-off of the routed slice`_
 
 First synthesis and placement
 -----------------------------
@@ -97,3 +130,53 @@ Second placement
 ----------------
 
 With the fixed RTL the slice placed at -84.7 ps and the top at -412.7 ps. The slice's worst paths still start at the ``core_rst_n`` pin and run through a deep tree into logic (``u_arbiter.deficit``). The top's worst paths are port to port: the top gated ``egress_tvalid``, ``work_tready`` and ``read_valid`` with the raw ``core_rst_n`` pin (-412.7, -275.9 and -124.0 ps), and ``work_tvalid`` fed the ready and buffer-count logic of dispatch in the same cycle (-148.7 ps). The fixes register the reset inside the slice, drive every output port from a flop, and register the work port before dispatch's logic.
+
+Routing both levels
+-------------------
+
+With the reset and port fixes (commit 5a530e2) the slice placed at +32.8 ps and the top at -30.0 ps (TNS -892 ps). Both then went through the clock tree, repair after it with the constraints read again, global and detailed routing, fill and the GDS merge. The flow's own timer, with parasitics from the routed wires, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed WNS (ps)
+     - After the tree (ps)
+     - Global route (ps)
+     - Final setup / hold (ps)
+     - Router violations
+     - Utilization
+   * - slice
+     - +32.8
+     - +30.0
+     - +37.8
+     - +48.0 / +4.2
+     - 0
+     - 53%
+   * - top
+     - -30.0
+     - +16.9
+     - +7.6
+     - +13.4 / +6.7
+     - 0
+     - 83% (slices included)
+
+Incremental global routing of the top after repair first left an overflow of 445, which the router's own rerouting passes cleared before detailed routing. Hold repair after the tree started from 3,170 violating endpoints in the slice and 4,311 at the top.
+
+Sign-off of the routed slice
+----------------------------
+
+The whole sign-off ran on the slice routed in run 4 (report ``build/signoff_runs/tde_slice_full/report.json``). Excerpt:
+
+.. code-block:: text
+
+   PASS design, bench, coverage (99.4% lines, 98.9% branches), size (47,524 cells), equiv, rtl, structure
+   PASS placement (52.5%), macros, grid, routing (0 violations), power (47.0 mW, estimate), ir (0.47%, estimate)
+   PASS drc (0 violations), lvs, corners, parasitics, clocks (skew 22.6 ps), electrical, sdc, constrained, exceptions
+   PASS slack: setup +55.0 ps at SS, hold +3.8 ps at FF, shift mode +7.49 ns (estimates: SRAM views are typical only)
+   FAIL mutants    80 % (at least 85), 24 of 30 caught
+   FAIL gatesim    fails from seed3, ones: tde_read_arbiter.sv:119: slice 1 sent a read request without a credit
+   FAIL crossings  43 crossings with no [[crossing]] entry: u_ring.acknowledge_core (core_clk) to u_ring.u_acknowledge_sync.meta ...
+   ERROR record    runs/signoff.csv has no row for tde_slice
+
+Diagnosis. The gate-level runs start from random and all-ones states; the top's RTL assertions, whose guard is the synchronized reset, fire in the first cycles before that reset takes hold. The crossings were simply not listed, and one of them, the ring node's holding level, was a decode of its state flops into a synchronizer. Fixes since: the holding level is a flop of its own and the slice's configuration lists the handshake and the words it qualifies. The assertion guard and the survivors remain open (signoff/pending).
