@@ -879,6 +879,16 @@ task automatic test_merge();
   rate = real'(egress_bytes - bytes) / real'(cycle - first);
   $display("FIGURE inline_one_slice_bytes_per_cycle %0.3f", rate);
   wait_drained(2000);
+
+  // Send one-entry gathered WRs on separate queues of slice 0 while reads are still held
+  // Only two of their reads can be issued before the window ends, so the rest must wait for theirs.
+  for (int q = 0; q < 6; q++) begin
+    lengths = '{random.range(33, 200), 0, 0, 0};
+    send(gather_request(q, 0, 1, lengths));
+  end
+  if (cycle >= core_reset_end + CPL_DRAIN_CYCLES) begin
+    fail("merge: the held-read WRs were sent after the drain window");
+  end
   wait_cycles(core_reset_end + CPL_DRAIN_CYCLES + 100 - cycle);
 
   // Fill every WR slot of slice 0 with gathered WRs as the drain window ends
