@@ -251,31 +251,33 @@ Cycle 0 is the cycle in which an inline-only WR's last beat moves on the work po
    * - Cycle
      - Event
    * - 1
-     - Dispatch output register
+     - Work port register
    * - 2
-     - Spine register at the slice
+     - Dispatch output register
    * - 3
-     - Slice input register
+     - Spine register at the slice
    * - 4
-     - Intake buffer head
+     - Slice input register
    * - 5
-     - Inline row written
+     - Intake buffer head
    * - 6
-     - WR ready
+     - Inline row written
    * - 7
+     - WR ready
+   * - 8
      - Pick
-   * - 11
-     - First beat in the slice's egress FIFO
    * - 12
-     - First beat at the slice pin
+     - First beat in the slice's egress FIFO
    * - 13
-     - First beat in the slice's buffer at the top, granted
+     - First beat at the slice pin
    * - 14
-     - Beat on the spine bus
+     - First beat in the slice's buffer at the top, granted
    * - 15
+     - Beat on the spine bus
+   * - 16
      - ``egress_tvalid``
 
-The slice clock enable is set the cycle after the header enters dispatch, at least one cycle before the header reaches the slice, so a stopped slice adds nothing.
+The slice clock enable is set the cycle after the header enters dispatch, at least one cycle before the header reaches the slice, so a stopped slice adds nothing. The budget has no spare cycle: the latency run of the testbench measures 16 cycles at every inline length from 1 to 256 bytes, into a running slice and into a stopped one.
 
 Floorplan
 ---------
