@@ -38,7 +38,7 @@ Figures that rest on the SRAMs' typical-only timing views and on the macro power
 
 ## Open items
 
-- Mutants: the bench catches 24 of 30 on the slice's draw and 25 of 30 on the top's (bar 26); control logic passes.
+- Mutants: on the top's draw the bench catches 26 of 30 and 16 of 20 in control logic, which passes; on the slice's own draw, in its sign-off run before the last test changes, 24 of 30.
 - Gate-level simulation from random and all-ones starts: RTL assertions of the top fire before the synchronized reset takes hold.
 - Clock-domain crossings of the slice were listed after its sign-off run and have not been checked again; the top's are not listed yet.
 - The top's whole sign-off, flat timing across the levels, idle and one-slice power, and IR drop with both levels added have not been run.
