@@ -186,4 +186,4 @@ Mutants
 
 The mutation check draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 85% and 70% of them. On the top's draw the first run caught 21 of 30. The survivors pointed at what the bench did not look at: register writes of slice 0 that were never read back, the queue weights, ring accesses to stopped slices, the work port's rate, and a WR marked as having issued all its reads from its header on. New checks (a sweep of every QUANTUM and STAGING_LIMIT, three packets from each of the 128 queues alone, bursts that must keep ``work_tready`` high, gathered WRs on separate queues while reads are held) took it to 25 and then 26 of 30, with 16 of 20 in control logic (``build/signoff_runs/tde_top_mutants3``, 86.7% and 80%).
 
-The four survivors of the first set only add clock enables or wake-ups (``merge_busy`` stuck at 1, ``row_available`` recomputed every cycle, the ring wake counter) or lower the slice's ``busy`` where other wake signals already keep its clock running. They change power, and no output.
+The four survivors of the first set only add clock enables or wake-ups (``merge_busy`` stuck at 1, ``row_available`` recomputed every cycle, the ring wake counter) or lower the slice's ``busy``, where in every run other wake signals kept its clock running. No run saw them at the ports.
