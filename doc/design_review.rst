@@ -60,7 +60,7 @@ The plan was read twice by reviewers who had no part in it and had only the requ
    * - R10
      - The four-beat pre-fill broke the 16-cycle bound for inline packets above 96 bytes. The fourth beat of a 256-byte inline packet reached the egress FIFO three cycles after the first. That gave 17 cycles before counting the request and grant between slice and top, which the budget left out.
      - moderate
-     - An inline-only packet's first beat leaves the slice at once, because its rows follow at one a cycle. The latency budget now includes the hand-off to the top and its buffer, and reaches ``egress_tvalid`` in 15 cycles.
+     - An inline-only packet's first beat leaves the slice at once, because its rows follow at one a cycle. The latency budget now includes the hand-off to the top and its buffer, and reaches ``egress_tvalid`` in 16 cycles.
      - ``latency``
    * - R11
      - A WR dropped for a misplaced ``work_tlast`` after some of its beats reached the slice kept its WR slot and inline rows. Eight such WRs took all 64 rows, and the next inline WR for that slice blocked the work stream of all four slices.

@@ -369,9 +369,6 @@ The spine's height is set by its horizontal wires, not by its cells. The top's 1
    * - Egress of slices 0 and 2, merged (data, keep, last, user, two valids)
      - east
      - 307
-   * - Announcements of slices 0 and 2
-     - east
-     - 18
    * - Read requests of slices 1 and 3, merged
      - west
      - 73
