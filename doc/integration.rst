@@ -49,7 +49,7 @@ Both resets are active low and are synchronized inside the engine. Assert each f
 
 ``core_rst_n`` is shared with the engine's core-domain neighbours. You must wire it as the reset of the work-request source, the host interface and the packet builder, and these must do the following:
 
-- During the reset, keep their ports idle. The engine ignores ``work_tvalid``, ``cpl_valid`` and ``egress_tready`` and holds its own valid and ready outputs low.
+- During the reset, keep their ports idle. The engine ignores ``work_tvalid``, ``cpl_valid`` and ``egress_tready``, and its own valid and ready outputs are low from the third cycle of the reset on, since every output comes from a flop behind the reset synchronizer.
 - After the reset, start the work stream and the egress stream at a packet boundary.
 - After the reset, the host interface starts with its initial completion credits (``CPL_INITIAL_CREDITS``, 16) and sends a beat only against a credit. It may send from the first cycle after ``core_rst_n`` rises, and those beats are credited.
 - The host interface answers every accepted read with all its beats, beat indices 0 upwards in ascending order. Beats of different reads may interleave. A read that fails at the host is still answered with all its beats, with ``cpl_error`` set on at least one of them. It must not abandon a read on a timeout.
