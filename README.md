@@ -33,7 +33,7 @@ Figures that rest on the SRAMs' typical-only timing views and on the macro power
 | Flops behind a clock gate of their level | at least 92% | slice 96.7%, top 98.3% | checks |
 | Egress throughput, host latency 500 to 1,000 cycles | at least 31.68 bytes a cycle | 32.0 | bench |
 | Inline-only packet, WR accepted to first egress beat | at most 16 cycles | 16, at every size from 1 to 256 bytes, slice running or stopped | bench |
-| Size | about 25,000 cells a slice, 112,000 in all | 47,524 a slice, about 27,000 at the top | slice sign-off |
+| Size | about 25,000 cells a slice, 112,000 in all | 47,524 a slice, 27,878 at the top (synthesis of commit 2af3e29) | slice sign-off |
 | RTL coverage | 90% of lines and branches | 99.4% lines, 98.9% branches | slice sign-off |
 
 ## Open items
