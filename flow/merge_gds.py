@@ -1,6 +1,7 @@
 """GDS merge"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -18,11 +19,15 @@ parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 # Read the routed design
-# The LEF files are given with full paths, because the technology file names them relative to its own folder.
+# The reader looks for LEF files relative to the DEF's folder, and a macro whose LEF it misses becomes an empty cell
+# of no size, which mirrored instances then misplace. Every LEF is therefore given with its full path.
+missing = [path for path in args.lef if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"gds: no LEF file {', '.join(missing)}")
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(args.def_file, options)

@@ -105,6 +105,17 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 47,524
      - 10,972
      - `Sign-off of the routed slice`_
+   * - 6
+     - top
+     - sign-off, layout and timing
+     - +17.5
+     - 0
+     - +4.0
+     - -
+     - -
+     - 51,221 placed
+     - 8,816
+     - `Routing both levels`_
 
 First synthesis and placement
 -----------------------------

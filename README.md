@@ -12,18 +12,19 @@ Figures come from three runs, named in the last column:
 
 - **bench**: the testbench under `signoff run signoff/tde_top.toml --only lock,design,bench` on commit 8a3ad08;
 - **slice sign-off**: the whole `signoff run signoff/tde_slice.toml` on the slice routed from the RTL of commit 5a530e2 (later commits changed the RTL, so the numbers are that layout's);
+- **top timing**: the layout and timing groups of `signoff run signoff/tde_top.toml` (placement, macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions), all passing, on the top routed with the slice views of that slice;
 - **checks**: the project's own scripts (`make check-scan check-x check-targets`) on the routed netlists of commit 2af3e29's flow.
 
 Figures that rest on the SRAMs' typical-only timing views and on the macro powers of the specification are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | slice +55 ps (estimate); top not signed off, +13.4 ps by the flow's own timer | slice sign-off |
-| Hold, every corner | 8 ps uncertainty | slice +3.8 ps at FF (estimate); top +6.7 ps by the flow's timer | slice sign-off |
+| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | slice +55 ps, top +17.5 ps (estimates) | slice sign-off, top timing |
+| Hold, every corner | 8 ps uncertainty | slice +3.8 ps, top +4.0 ps, both at FF (estimates) | slice sign-off, top timing |
 | Ring clock | 200 MHz, 150 ps uncertainty | met in the slice | slice sign-off |
 | Scan shift mode | 100 MHz on both clocks | slice setup +7.49 ns, hold +3.8 ps | slice sign-off |
 | Full scan, chains | at most 500 flops, one domain each | 36 chains a slice, 176 in all, longest 471, every chain shifts | checks |
-| Port budgets | completions 550 in, reads 500 out, work and egress 400, ring 2,000 ps | slice ports met; top not signed off | slice sign-off |
+| Port budgets | completions 550 in, reads 500 out, work and egress 400, ring 2,000 ps | met at both levels | slice sign-off, top timing |
 | Slice utilization | 54% | 52.5% | slice sign-off |
 | Channels between slices | at most 12 um | 10.91 um | checks |
 | SLVT cells | at most 28% | 0% (LVT 5.7% slice, 7.2% top) | checks |
@@ -41,7 +42,7 @@ Figures that rest on the SRAMs' typical-only timing views and on the macro power
 - Mutants: on the top's draw the bench catches 26 of 30 and 16 of 20 in control logic, which passes; on the slice's own draw, in its sign-off run before the last test changes, 24 of 30.
 - Gate-level simulation from random and all-ones starts: RTL assertions of the top fire before the synchronized reset takes hold.
 - Clock-domain crossings of the slice were listed after its sign-off run and have not been checked again; the top's are not listed yet.
-- The top's whole sign-off, flat timing across the levels, idle and one-slice power, and IR drop with both levels added have not been run.
+- The top's function, power, IR, DRC and LVS checks, flat timing across the levels, idle and one-slice power, and IR drop with both levels added have not been run to completion.
 - The slice is about twice the planned cell count (runs/README.rst gives the breakdown and why `QUEUES_PER_SLICE` stays at 32).
 
 ## Build and test
