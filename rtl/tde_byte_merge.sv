@@ -35,6 +35,15 @@ module tde_byte_merge
   output logic                  merge_busy
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Rotate lanes up by a shift, wrapping at 32
   function automatic logic [255:0] rotate_lanes(input logic [255:0] row, input logic [4:0] shift);
     logic [255:0] result;
@@ -209,7 +218,7 @@ module tde_byte_merge
 
   // Check that no row lands on a waiting beat
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(read_valid && shift_valid && !advance))
         else $error("merge row arrives while a beat waits");
     end

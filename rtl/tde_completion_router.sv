@@ -41,6 +41,15 @@ module tde_completion_router
   output logic                                 dropped_early
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Port register
   logic                          port_valid;
   logic [TAG_BITS-1:0]           port_tag;
@@ -200,11 +209,11 @@ module tde_completion_router
 
   // Check the reset window count and that a read stays inside its staging slot
   always_ff @(posedge clk) begin
-    if (port_rst_n && !rst_n && port_valid) begin
+    if (reset_seen && port_rst_n && !rst_n && port_valid) begin
       assert (early_count != 4'hF)
         else $error("too many completion beats during the reset window");
     end
-    if (rst_n && check_accept) begin
+    if (reset_seen && rst_n && check_accept) begin
       assert ((4'(lookup_row[2:0]) + 4'(check_beat)) < 4'(ROWS_PER_SLOT))
         else $error("completion beat of tag %0d runs past its staging slot", check_tag);
     end

@@ -27,6 +27,15 @@ module tde_dispatch
   output logic                    malformed
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = $clog2(DISPATCH_BEATS);
   localparam int COUNT_BITS = $clog2(DISPATCH_BEATS + 1);
   localparam int SLOT_BITS = $clog2(WR_SLOTS + 1);
@@ -428,7 +437,7 @@ module tde_dispatch
 
     // Check that returns never exceed the grant
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!(slot_return[s] && !slot_take && (slot_credit[s] == SLOT_BITS'(WR_SLOTS))))
           else $error("slice %0d returned a WR slot credit it did not hold", s);
         assert (!(row_return[s] && !slot_take && (row_credit[s] == ROW_BITS'(INLINE_ROWS))))
@@ -472,11 +481,11 @@ module tde_dispatch
 
   // Check buffer room and request boundaries
   always_ff @(posedge clk) begin
-    if (rst_n && port_push) begin
+    if (reset_seen && rst_n && port_push) begin
       assert (!stage_valid || push)
         else $error("work beat accepted while the input register holds a beat");
     end
-    if (rst_n && head_valid) begin
+    if (reset_seen && rst_n && head_valid) begin
       assert (buffer_header[read_pointer] == (state == DISPATCH_HEADER))
         else $error("dispatch lost track of work request boundaries");
     end

@@ -29,6 +29,15 @@ module tde_egress_arbiter
   output logic                          packet_out
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int BUFFER_BITS = $clog2(EGRESS_CREDITS);
   localparam int COUNT_BITS = $clog2(EGRESS_CREDITS + 1);
   localparam int BEAT_BITS = 256 + 32 + 1 + 16;
@@ -124,7 +133,7 @@ module tde_egress_arbiter
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && eg_valid[s]) begin
+      if (reset_seen && rst_n && eg_valid[s]) begin
         assert (has_room && slice_awake[s])
           else $error("slice %0d sent an egress beat without a credit", s);
       end
@@ -254,7 +263,7 @@ module tde_egress_arbiter
 
   // Check the spine bus
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (bus_valid != 2'b11)
         else $error("two egress beats met on the spine bus");
     end

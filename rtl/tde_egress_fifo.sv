@@ -33,6 +33,15 @@ module tde_egress_fifo
   output logic                  back_busy
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int RECORDS = 4;
   localparam int PREFILL = EGRESS_PREFILL_BEATS;
   localparam int CREDIT_BITS = $clog2(EGRESS_CREDITS + 1);
@@ -224,7 +233,7 @@ module tde_egress_fifo
 
   // Check storage, records and credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(store && !send_stored && count == 3'(EGRESS_FIFO_BEATS)))
         else $error("egress FIFO overflow");
       assert (!(record_valid && !record_pop && record_count == 3'(RECORDS)))

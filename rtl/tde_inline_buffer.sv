@@ -26,6 +26,15 @@ module tde_inline_buffer
   output logic                                  row_credit
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [INLINE_ROWS-1:0]     row_free;
   logic [INLINE_ROWS-1:0]     open_rows;
   logic                       chain_open;
@@ -151,7 +160,7 @@ module tde_inline_buffer
 
   // Check the port rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(read_valid && write_valid))
         else $error("inline buffer: write granted during a sequencer read");
       assert (!(write_valid && !row_available))

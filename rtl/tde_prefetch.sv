@@ -46,6 +46,15 @@ module tde_prefetch
   output logic [STAGING_SLOT_BITS:0]                   pool_free
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int Q = QUEUES_PER_SLICE;
   localparam int W = WR_SLOT_BITS;
   localparam int P = STAGING_SLOT_BITS;
@@ -421,7 +430,7 @@ module tde_prefetch
 
   // Check the pool bookkeeping
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!((state == ALLOCATE) && !free_found))
         else $error("prefetch: no free staging slot for a reserved WR");
       assert (!(release_valid && slot_free[release_slot]))

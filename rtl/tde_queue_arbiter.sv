@@ -40,6 +40,15 @@ module tde_queue_arbiter
   output logic                                     pick_poisoned
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int Q = QUEUES_PER_SLICE;
   localparam int W = WR_SLOT_BITS;
   localparam int QI = $clog2(QUEUES_PER_SLICE);
@@ -238,7 +247,7 @@ module tde_queue_arbiter
 
   // Check the pick handshake
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(stage_move && !queue_ready[stage_queue]))
         else $error("queue arbiter: picked queue has no ready head");
     end

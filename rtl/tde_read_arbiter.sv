@@ -38,6 +38,15 @@ module tde_read_arbiter
   output logic [SLICES-1:0]                            reads_pending
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int DRAIN_BITS = $clog2(CPL_DRAIN_CYCLES + 1);
   localparam int OUTSTANDING_BITS = $clog2(TAGS + 1);
 
@@ -114,7 +123,7 @@ module tde_read_arbiter
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && rd_valid[s]) begin
+      if (reset_seen && rst_n && rd_valid[s]) begin
         assert (has_room && slice_awake[s])
           else $error("slice %0d sent a read request without a credit", s);
       end

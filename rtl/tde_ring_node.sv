@@ -19,6 +19,15 @@ module tde_ring_node
   input  logic        reg_miss
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   typedef enum logic [2:0] {
     NODE_IDLE,
     NODE_RECEIVE,
@@ -213,7 +222,7 @@ module tde_ring_node
 
   // Check one frame at a time
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n && ring_in_valid) begin
+    if (reset_seen && ring_rst_n && ring_in_valid) begin
       assert ((state == NODE_IDLE) || (state == NODE_RECEIVE))
         else $error("ring word arrived while the node holds a frame");
     end

@@ -53,6 +53,15 @@ module tde_slice_intake
   input  logic                        entry_accept
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int STORE_BEATS = INTAKE_BEATS - 1;
   localparam int STORE_BITS = $clog2(STORE_BEATS);
 
@@ -309,7 +318,7 @@ module tde_slice_intake
 
   // Check the beat contract
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(push && (store_count == (STORE_BITS + 1)'(STORE_BEATS))))
         else $error("intake: beat arrived with the buffer full");
       assert (!(is_header && head.last))

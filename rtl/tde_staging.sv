@@ -28,6 +28,15 @@ module tde_staging
   output logic                         staging_busy
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int BUFFER_BEATS = 8;
   localparam int FORCE_BEATS = BUFFER_BEATS - 1;
   localparam int COUNT_BITS = $clog2(BUFFER_BEATS + 1);
@@ -309,7 +318,7 @@ module tde_staging
   // free and writes a beat, and at most one beat arrives a cycle. The buffer therefore never
   // holds more than FORCE_BEATS beats, and an arriving beat always finds a free entry.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (count <= COUNT_BITS'(FORCE_BEATS))
         else $error("staging write buffer holds %0d beats", count);
       assert (!(cpl_valid && free_entry == '0))

@@ -33,6 +33,15 @@ module tde_tag_allocator
   input  logic [TAG_BITS-1:0]          free_tag
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int GROUP_BITS = 32;
   localparam int GROUPS = TAGS / GROUP_BITS;
   localparam int HALF_GROUPS = GROUPS / 2;
@@ -196,7 +205,7 @@ module tde_tag_allocator
 
   // Check allocation and release against the in-use bits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       if (alloc_grant) begin
         assert (!in_use[alloc_tag[TAG_BITS-1:5]][alloc_tag[4:0]] && !pending_valid)
           else $error("tag %0d allocated while in use", alloc_tag);

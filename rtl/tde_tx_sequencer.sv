@@ -65,6 +65,15 @@ module tde_tx_sequencer
   output logic                                       sequencer_busy
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Packet fields prepared at the pick
   typedef struct packed {
     logic [WR_SLOT_BITS-1:0]       wr_slot;
@@ -547,7 +556,7 @@ module tde_tx_sequencer
 
   // Check release queue and credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!release_overflow)
         else $error("slot release queue overflow");
       assert (!(credits == 3'(EGRESS_FIFO_BEATS + 1) && ((go && emit) || flush_go) && !egress_sent))

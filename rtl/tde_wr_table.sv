@@ -79,6 +79,15 @@ module tde_wr_table
   output logic [WR_SLOT_BITS:0]                  slots_used
 );
 
+  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int Q = QUEUES_PER_SLICE;
   localparam int W = WR_SLOT_BITS;
   localparam int QI = $clog2(QUEUES_PER_SLICE);
@@ -348,7 +357,7 @@ module tde_wr_table
 
   // Check the bookkeeping
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(wb_valid && !in_use[wb_wr_slot]))
         else $error("WR table: write-back for a free WR slot");
       assert (!(wb_valid && wb_last && (outstanding[wb_wr_slot] == '0) && !(issue_valid && (issue_slot == wb_wr_slot))))
