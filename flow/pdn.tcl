@@ -36,7 +36,7 @@ if {[info exists block_supply_layer]} {
 pdngen
 
 # Record the bump sites
-# Each bump sits on the nearest top strap of its own net. The sites are written as sign-off's supply sources.
+# Each bump joins the top straps of its own net under its pad. These points are written as sign-off's supply sources.
 if {[info exists bump_pitch]} {
   set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -58,8 +58,11 @@ if {[info exists bump_pitch]} {
     for {set column 0} {$x0 + $column * $bump_pitch < [$die xMax] / $micron} {incr column} {
       set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
       set x [expr {$x0 + $column * $bump_pitch}]
-      set nearest [lindex [lsort -real -index 0 [lmap strap $columns($net) { list [expr {abs($strap - $x)}] $strap }]] 0 1]
-      lappend sources($net) [format {["%s", %.3f, %.3f]} $supply_pin_layer $nearest [expr {$y0 + $row * $bump_pitch}]]
+      set under [lmap strap $columns($net) { expr {abs($strap - $x) <= $bump_width / 2 ? $strap : [continue]} }]
+      if {![llength $under]} { error "pdn: no $net strap under the bump at $x" }
+      foreach strap $under {
+        lappend sources($net) [format {["%s", %.3f, %.3f]} $supply_pin_layer $strap [expr {$y0 + $row * $bump_pitch}]]
+      }
       incr count
     }
   }
@@ -68,7 +71,7 @@ if {[info exists bump_pitch]} {
     puts $report "sources.$net = \[[join $sources($net) {, }]\]"
   }
   close $report
-  puts "pdn: $count bumps, [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS"
+  puts "pdn: $count bumps, [llength $sources(VDD)] VDD and [llength $sources(VSS)] VSS points"
 }
 
 write_db $env(FLOW_OUTPUT)

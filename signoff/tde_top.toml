@@ -15,31 +15,50 @@ name = "shift"
 sdc = ["constraints/tde_top.shift.sdc"]
 
 [power]
-# Bumps on M9 at a 50 um pitch, VDD and VSS in turn along every row and column, each on a strap of its own net.
-# The power grid stage writes these sites to its report bumps.toml; they follow the die outline.
+# Bumps on M9 at a 50 um pitch, VDD and VSS in turn along every row and column. Each point is a top strap of the
+# bump's own net under its 16 um pad; the power grid stage writes them to its report bumps.toml, from the die outline.
 sources.VDD = [
-  ["M9", 31.080, 25.000], ["M9", 131.080, 25.000], ["M9", 231.080, 25.000], ["M9", 331.080, 25.000],
-  ["M9", 431.080, 25.000], ["M9", 531.080, 25.000], ["M9", 81.080, 75.000], ["M9", 181.080, 75.000],
-  ["M9", 281.080, 75.000], ["M9", 381.080, 75.000], ["M9", 481.080, 75.000], ["M9", 31.080, 125.000],
-  ["M9", 131.080, 125.000], ["M9", 231.080, 125.000], ["M9", 331.080, 125.000], ["M9", 431.080, 125.000],
-  ["M9", 531.080, 125.000], ["M9", 81.080, 175.000], ["M9", 181.080, 175.000], ["M9", 281.080, 175.000],
-  ["M9", 381.080, 175.000], ["M9", 481.080, 175.000], ["M9", 31.080, 225.000], ["M9", 131.080, 225.000],
-  ["M9", 231.080, 225.000], ["M9", 331.080, 225.000], ["M9", 431.080, 225.000], ["M9", 531.080, 225.000],
-  ["M9", 81.080, 275.000], ["M9", 181.080, 275.000], ["M9", 281.080, 275.000], ["M9", 381.080, 275.000],
-  ["M9", 481.080, 275.000], ["M9", 31.080, 325.000], ["M9", 131.080, 325.000], ["M9", 231.080, 325.000],
-  ["M9", 331.080, 325.000], ["M9", 431.080, 325.000], ["M9", 531.080, 325.000],
+  ["M9", 18.580, 25.000], ["M9", 28.580, 25.000], ["M9", 118.580, 25.000], ["M9", 128.580, 25.000],
+  ["M9", 218.580, 25.000], ["M9", 228.580, 25.000], ["M9", 318.580, 25.000], ["M9", 328.580, 25.000],
+  ["M9", 418.580, 25.000], ["M9", 428.580, 25.000], ["M9", 518.580, 25.000], ["M9", 528.580, 25.000],
+  ["M9", 68.580, 75.000], ["M9", 78.580, 75.000], ["M9", 168.580, 75.000], ["M9", 178.580, 75.000],
+  ["M9", 268.580, 75.000], ["M9", 278.580, 75.000], ["M9", 368.580, 75.000], ["M9", 378.580, 75.000],
+  ["M9", 468.580, 75.000], ["M9", 478.580, 75.000], ["M9", 18.580, 125.000], ["M9", 28.580, 125.000],
+  ["M9", 118.580, 125.000], ["M9", 128.580, 125.000], ["M9", 218.580, 125.000], ["M9", 228.580, 125.000],
+  ["M9", 318.580, 125.000], ["M9", 328.580, 125.000], ["M9", 418.580, 125.000], ["M9", 428.580, 125.000],
+  ["M9", 518.580, 125.000], ["M9", 528.580, 125.000], ["M9", 68.580, 175.000], ["M9", 78.580, 175.000],
+  ["M9", 168.580, 175.000], ["M9", 178.580, 175.000], ["M9", 268.580, 175.000], ["M9", 278.580, 175.000],
+  ["M9", 368.580, 175.000], ["M9", 378.580, 175.000], ["M9", 468.580, 175.000], ["M9", 478.580, 175.000],
+  ["M9", 18.580, 225.000], ["M9", 28.580, 225.000], ["M9", 118.580, 225.000], ["M9", 128.580, 225.000],
+  ["M9", 218.580, 225.000], ["M9", 228.580, 225.000], ["M9", 318.580, 225.000], ["M9", 328.580, 225.000],
+  ["M9", 418.580, 225.000], ["M9", 428.580, 225.000], ["M9", 518.580, 225.000], ["M9", 528.580, 225.000],
+  ["M9", 68.580, 275.000], ["M9", 78.580, 275.000], ["M9", 168.580, 275.000], ["M9", 178.580, 275.000],
+  ["M9", 268.580, 275.000], ["M9", 278.580, 275.000], ["M9", 368.580, 275.000], ["M9", 378.580, 275.000],
+  ["M9", 468.580, 275.000], ["M9", 478.580, 275.000], ["M9", 18.580, 325.000], ["M9", 28.580, 325.000],
+  ["M9", 118.580, 325.000], ["M9", 128.580, 325.000], ["M9", 218.580, 325.000], ["M9", 228.580, 325.000],
+  ["M9", 318.580, 325.000], ["M9", 328.580, 325.000], ["M9", 418.580, 325.000], ["M9", 428.580, 325.000],
+  ["M9", 518.580, 325.000], ["M9", 528.580, 325.000],
 ]
 sources.VSS = [
-  ["M9", 76.080, 25.000], ["M9", 176.080, 25.000], ["M9", 276.080, 25.000], ["M9", 376.080, 25.000],
-  ["M9", 476.080, 25.000], ["M9", 26.080, 75.000], ["M9", 126.080, 75.000], ["M9", 226.080, 75.000],
-  ["M9", 326.080, 75.000], ["M9", 426.080, 75.000], ["M9", 526.080, 75.000], ["M9", 76.080, 125.000],
-  ["M9", 176.080, 125.000], ["M9", 276.080, 125.000], ["M9", 376.080, 125.000], ["M9", 476.080, 125.000],
-  ["M9", 26.080, 175.000], ["M9", 126.080, 175.000], ["M9", 226.080, 175.000], ["M9", 326.080, 175.000],
-  ["M9", 426.080, 175.000], ["M9", 526.080, 175.000], ["M9", 76.080, 225.000], ["M9", 176.080, 225.000],
-  ["M9", 276.080, 225.000], ["M9", 376.080, 225.000], ["M9", 476.080, 225.000], ["M9", 26.080, 275.000],
-  ["M9", 126.080, 275.000], ["M9", 226.080, 275.000], ["M9", 326.080, 275.000], ["M9", 426.080, 275.000],
-  ["M9", 526.080, 275.000], ["M9", 76.080, 325.000], ["M9", 176.080, 325.000], ["M9", 276.080, 325.000],
-  ["M9", 376.080, 325.000], ["M9", 476.080, 325.000],
+  ["M9", 73.580, 25.000], ["M9", 83.580, 25.000], ["M9", 173.580, 25.000], ["M9", 183.580, 25.000],
+  ["M9", 273.580, 25.000], ["M9", 283.580, 25.000], ["M9", 373.580, 25.000], ["M9", 383.580, 25.000],
+  ["M9", 473.580, 25.000], ["M9", 483.580, 25.000], ["M9", 23.580, 75.000], ["M9", 33.580, 75.000],
+  ["M9", 123.580, 75.000], ["M9", 133.580, 75.000], ["M9", 223.580, 75.000], ["M9", 233.580, 75.000],
+  ["M9", 323.580, 75.000], ["M9", 333.580, 75.000], ["M9", 423.580, 75.000], ["M9", 433.580, 75.000],
+  ["M9", 523.580, 75.000], ["M9", 533.580, 75.000], ["M9", 73.580, 125.000], ["M9", 83.580, 125.000],
+  ["M9", 173.580, 125.000], ["M9", 183.580, 125.000], ["M9", 273.580, 125.000], ["M9", 283.580, 125.000],
+  ["M9", 373.580, 125.000], ["M9", 383.580, 125.000], ["M9", 473.580, 125.000], ["M9", 483.580, 125.000],
+  ["M9", 23.580, 175.000], ["M9", 33.580, 175.000], ["M9", 123.580, 175.000], ["M9", 133.580, 175.000],
+  ["M9", 223.580, 175.000], ["M9", 233.580, 175.000], ["M9", 323.580, 175.000], ["M9", 333.580, 175.000],
+  ["M9", 423.580, 175.000], ["M9", 433.580, 175.000], ["M9", 523.580, 175.000], ["M9", 533.580, 175.000],
+  ["M9", 73.580, 225.000], ["M9", 83.580, 225.000], ["M9", 173.580, 225.000], ["M9", 183.580, 225.000],
+  ["M9", 273.580, 225.000], ["M9", 283.580, 225.000], ["M9", 373.580, 225.000], ["M9", 383.580, 225.000],
+  ["M9", 473.580, 225.000], ["M9", 483.580, 225.000], ["M9", 23.580, 275.000], ["M9", 33.580, 275.000],
+  ["M9", 123.580, 275.000], ["M9", 133.580, 275.000], ["M9", 223.580, 275.000], ["M9", 233.580, 275.000],
+  ["M9", 323.580, 275.000], ["M9", 333.580, 275.000], ["M9", 423.580, 275.000], ["M9", 433.580, 275.000],
+  ["M9", 523.580, 275.000], ["M9", 533.580, 275.000], ["M9", 73.580, 325.000], ["M9", 83.580, 325.000],
+  ["M9", 173.580, 325.000], ["M9", 183.580, 325.000], ["M9", 273.580, 325.000], ["M9", 283.580, 325.000],
+  ["M9", 373.580, 325.000], ["M9", 383.580, 325.000], ["M9", 473.580, 325.000], ["M9", 483.580, 325.000],
 ]
 
 [[timing.port]]

@@ -52,6 +52,7 @@ set straps {
 set strap_pitches {M5 5.4 M6 5.4}
 set cut_pitch {}
 set supply_pin_layer M6
+set supply_pin_piece 5.4
 
 # Scan
 # The last chain holds the ring-domain flops. A chain never ends on a synchronizer's first stage.

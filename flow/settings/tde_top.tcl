@@ -45,23 +45,28 @@ set south_pin_span 80.0
 # Power grid
 # Straps are given as layer, width, spacing and offset in um. Neither M8 nor M9 carries a signal.
 # M9 straps run in VDD and VSS pairs every 50 um, so that a bump of either net can sit on any column of the bump grid.
+# M7 to M9 have 0.4 ohm a square and M8 and M9 straps at most 2 um, so the upper straps are dense: with one 1.6 um
+# strap of each net every 25 um on M8 and every 50 um on M9, the drop from the bumps alone was 6.5% on average.
 set rail_layers {M1 M2}
 set straps {
   M5 0.12 0.072 0.300
   M6 0.288 0.096 0.513
-  M7 0.544 4.856 2.0
-  M8 1.6 10.9 6.0
-  M9 1.6 3.4 25.0
+  M7 1.088 4.312 2.0
+  M8 2.0 4.25 3.0
+  M9 2.0 3.0 2.5
 }
-set strap_pitches {M5 5.4 M6 5.4 M7 10.8 M8 25.0 M9 50.0}
+set strap_pitches {M5 5.4 M6 5.4 M7 10.8 M8 12.5 M9 10.0}
 set cut_pitch {M7 0.078 M9 0.114}
 set supply_pin_layer M9
 set block_supply_layer M6
 
 # Bumps
-# They stand on a 50 um grid over the die, VDD and VSS in turn along every row and column.
+# They stand on a 50 um grid over the die, VDD and VSS in turn along every row and column. Each 16 um pad lands on
+# every top strap of its own net beneath it. The columns stand midway between a VSS and a VDD strap, so that a pad of
+# either net covers two straps of its own.
 set bump_pitch 50.0
-set bump_offset {25.0 25.0}
+set bump_offset {26.08 25.0}
+set bump_width 16.0
 
 # Scan
 # The top's own chains take the ports after the slices' chains; the last one holds the ring-domain flops.
