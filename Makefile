@@ -158,7 +158,7 @@ SIGNOFF_OUT := $(BUILD)/signoff_runs
 bench-slice:
 	signoff run signoff/tde_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tde_slice_bench
 bench-top:
-	signoff run signoff/tde_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tde_top_bench
+	signoff run signoff/tde_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/tde_top_bench
 mutants:
 	signoff run signoff/tde_top.toml --only mutants --out $(SIGNOFF_OUT)/tde_top_mutants
 
