@@ -164,10 +164,13 @@ mutants:
 
 # Sign-off of every level, the slice first, because the top's check of its levels reads the slice's run
 # The top runs even where the slice fails, so that one call reports both levels.
+# The project's own checks of the targets that the sign-off does not measure follow, on the same layouts.
+OWN_CHECKS := check-scan check-x check-targets
 signoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds
 	@status=0; \
-	signoff run signoff/tde_slice.toml --out $(BUILD)/signoff/tde_slice -j $(THREADS) || status=1; \
-	signoff run signoff/tde_top.toml --out $(BUILD)/signoff/tde_top -j $(THREADS) || status=1; \
+	signoff run signoff/tde_slice.toml --out $(BUILD)/signoff/tde_slice -j $(THREADS) --record || status=1; \
+	signoff run signoff/tde_top.toml --out $(BUILD)/signoff/tde_top -j $(THREADS) --record || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 
 # Continuous integration: every step runs, and the summary line counts them

@@ -1,7 +1,7 @@
 # Layout picture
 set platform $env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach lef $env(PICTURE_LEFS) {
@@ -9,10 +9,10 @@ foreach lef $env(PICTURE_LEFS) {
 }
 read_def $env(PICTURE_DEF)
 
-# Draw cells, macros and pins without the supply grid
+# Draw cells, macros, pins and signal wires without the supply grid
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
-  lappend options -display_option [list Layers/$layer false]
+foreach item {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V8 Layers/V9 Layers/Pad} {
+  lappend options -display_option [list $item false]
 }
 set width [expr {[info exists env(PICTURE_WIDTH)] ? $env(PICTURE_WIDTH) : 1600}]
 save_image -width $width {*}$options $env(PICTURE_PNG)
