@@ -79,12 +79,40 @@ check-enables: check-enables-build
 	@python3 tests/check_targets.py enables --run idle --vcd $(CHECKS)/enables/idle.vcd --log $(CHECKS)/enables/idle.log
 	@python3 tests/check_targets.py enables --run one_slice --active 0 --vcd $(CHECKS)/enables/one_slice.vcd --log $(CHECKS)/enables/one_slice.log
 
+# Flat timing of the engine from both levels' final netlists and parasitics, one corner a session
+FLAT := $(CHECKS)/flat
+FLAT_INPUTS := $(SLICE)/6_final.v $(SLICE)/6_final.spef $(TOP)/6_final.v $(TOP)/6_final.spef
+FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
+# $(call flat_session,mode,corner,constraints,folder)
+flat_session = mkdir -p $(4) && FLOW_INPUT= FLOW_CORNER=$(2) FLAT_MODE=$(1) FLAT_SDC=$(3) FLAT_REPORTS=$(4) \
+  FLAT_SLICE_NETLIST=$(SLICE)/6_final.v FLAT_SLICE_SPEF=$(SLICE)/6_final.spef \
+  FLAT_TOP_NETLIST=$(TOP)/6_final.v FLAT_TOP_SPEF=$(TOP)/6_final.spef \
+  $(call layout,tests/flat_timing.tcl,$(4)/session.log)
+flat_inputs = for file in $(FLAT_INPUTS); do test -s $$file || { echo "FAIL missing input $$file"; exit 1; }; done
+
+# The sessions only read the layout, so they keep to the checks' share of the threads.
+.PHONY: check-flat-timing
+check-flat-timing: THREADS = $(CHECK_THREADS)
+check-flat-timing:
+	@$(flat_inputs)
+	@rm -rf $(FLAT)
+	@for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%%:*}; corner=$${session##*:}; \
+	  echo "check-flat-timing: $$mode at $$corner"; \
+	  $(call flat_session,$$mode,$$corner,constraints/tde_top.flat.sdc,$(FLAT)/$${mode}_$$corner); \
+	done
+	@$(call layout_warnings,$(FLAT)/*/session.log) || { echo "FAIL the constraints name objects that don't exist"; exit 1; }
+	@python3 tests/flat_timing.py --reports $(FLAT) --inputs $(FLAT_INPUTS) \
+	  --sessions $(foreach session,$(FLAT_SESSIONS),$(subst :,_,$(session))) > $(FLAT)/summary.txt; \
+	  status=$$?; cat $(FLAT)/summary.txt; exit $$status
+
 # Each check on its bad input must fail: $(call expect_failure,name,command,log)
 expect_failure = if ( $(2) ) > $(3) 2>&1; then echo "check-faults: $(1) passed a bad input"; exit 1; fi; \
   grep -q '^FAIL\|ERROR\|X CHECK FAIL' $(3) || { tail -5 $(3); echo "check-faults: $(1) failed without a finding"; exit 1; }; \
   echo "check-faults: $(1) caught: $$(grep -m1 '^FAIL\|ERROR' $(3))"
 
 FAULTS := $(CHECKS)/faults
+check-faults: THREADS = $(CHECK_THREADS)
 check-faults:
 	@mkdir -p $(FAULTS)/scan_enable
 	@$(call expect_failure,scan chain over 500 and across domains,\
@@ -117,4 +145,11 @@ check-faults:
 	@$(call expect_failure,macro enable of an idle slice,\
 	  python3 tests/check_targets.py enables --run one_slice --active 0 --macros 3 --vcd tests/cases/one_slice_idle_enable.vcd \
 	  --log tests/cases/one_slice_idle_enable.log,$(FAULTS)/one_slice_enable.log)
+	@$(flat_inputs)
+	@rm -rf $(FAULTS)/flat
+	@$(call expect_failure,flat timing with a faster core clock,\
+	  $(call flat_session,func,SS,tests/cases/flat_fast_clock.sdc,$(FAULTS)/flat/func_SS) && \
+	  python3 tests/flat_timing.py --reports $(FAULTS)/flat --sessions func_SS,$(FAULTS)/flat_timing.log)
+	@grep -q '^FAIL func_SS: negative setup slack' $(FAULTS)/flat_timing.log || \
+	  { echo "check-faults: flat timing failed, but not on the faster clock"; exit 1; }
 	@echo "check-faults: every check failed on its bad input"
