@@ -115,3 +115,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# Clock-domain crossings of the ring node, the slice wake-up and the configuration reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge_core", "u_slice_clock_control.ring_target"]
+reason = "request and acknowledge of the ring node's four-phase handshake, and the wake-up of a slice addressed by the ring, each a single flop into a tde_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.u_ring_sync.q"]
+reason = "the ring domain's synchronized reset enters the core domain through a tde_sync of its own and releases the configuration reset there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_addr", "u_ring_node.held_write", "u_ring_node.held_data"]
+to = ["u_ring_node.reg_addr", "u_ring_node.reg_write", "u_ring_node.reg_wdata"]
+reason = "held stable in the ring domain while the request is high; the core copies them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.result_data", "u_ring_node.result_miss"]
+to = ["u_ring_node.ring_out_data"]
+reason = "held stable in the core domain while the acknowledge is high; the ring side sends them after the synchronized acknowledge rises"
