@@ -15,6 +15,15 @@ global_placement -density $place_density -timing_driven -virtual_cts -incrementa
 # scan_en has its buffer from the scan swap, and case analysis would keep it from buffer_ports anyway.
 buffer_ports -inputs -outputs
 
+# Keep the port buffers
+# Later timing repair removed an input buffer and hung a clock gate's enable on the port net itself. The clocks have no
+# port buffer, and scan_en keeps the buffer tree of the scan swap.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getName] ni {core_clk ring_clk scan_en}} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
 # Repair slew, load and fanout
 # Each enable tree is built here from its root buffer.
 estimate_parasitics -placement
