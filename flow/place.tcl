@@ -17,9 +17,9 @@ buffer_ports -inputs -outputs
 
 # Keep the port buffers
 # Later timing repair removed an input buffer and hung a clock gate's enable on the port net itself. The clocks have no
-# port buffer, and scan_en keeps the buffer tree of the scan swap.
+# port buffer, scan_en keeps the buffer tree of the scan swap, and the supplies must stay open to global_connect.
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getName] ni {core_clk ring_clk scan_en}} {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {core_clk ring_clk scan_en}} {
     [$bterm getNet] setDoNotTouch 1
   }
 }
