@@ -111,6 +111,7 @@ package tde_model;
     GatherEntry entries [$];
     bit malformed;
     bit failed;
+    int open_reads;
     longint accepted_cycle;
     longint first_valid_cycle;
 
@@ -127,6 +128,7 @@ package tde_model;
       serial = 0;
       malformed = 0;
       failed = 0;
+      open_reads = 0;
       accepted_cycle = -1;
       first_valid_cycle = -1;
       for (int i = 0; i < MAX_GATHER; i++) begin
@@ -146,6 +148,25 @@ package tde_model;
         total += length[i];
       end
       return total;
+    endfunction
+
+    function bit reads_started();
+      foreach (entries[i]) begin
+        if (entries[i].issued > 0) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Staging slots that the WR reserves
+    function int staging_slots();
+      int rows;
+      rows = 0;
+      for (int i = 0; i < gather_count && i < MAX_GATHER; i++) begin
+        rows += (length[i] + 31) / 32;
+      end
+      return (rows + ROWS_PER_SLOT - 1) / ROWS_PER_SLOT;
     endfunction
 
     // Apply the malformed rules of the interface
@@ -481,6 +502,10 @@ package tde_model;
       end else begin
         staging_limit[node-1][address - 'h040] = data[6:0];
       end
+    endfunction
+
+    function int limit(int slice, int queue);
+      return staging_limit[slice][queue] == 0 ? 1 : int'(staging_limit[slice][queue]);
     endfunction
 
     function int weight(int slice);

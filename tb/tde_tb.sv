@@ -153,6 +153,7 @@ module tde_tb;
   longint stray_beats_sent = 0;
   longint stale_tags_reused = 0;
   longint drain_window = CPL_DRAIN_CYCLES;
+  longint limit_stable_from [SLICES][QUEUES_PER_SLICE];
   bit read_stalled = 1'b0;
   logic [63:0] stalled_addr = '0;
   logic [11:0] stalled_len = '0;
@@ -425,6 +426,7 @@ module tde_tb;
     string problem;
     logic [63:0] address_seen;
     logic [11:0] length_seen;
+    bit first_read;
     if (read_stalled) begin
       if (read_valid !== 1'b1 || read_addr !== stalled_addr || read_len !== stalled_len || read_tag !== stalled_tag) begin
         fail($sformatf("read request changed while stalled: valid %b addr %h len %0d tag %0d, was addr %h len %0d tag %0d",
@@ -459,9 +461,16 @@ module tde_tb;
       stale_tags_reused++;
       tag_stale[read_tag] = 1'b0;
     end
+    first_read = 1'b0;
+    if (tracker.entries.exists(entry_key(address_seen[47:0]))) begin
+      first_read = !tracker.entries[entry_key(address_seen[47:0])].owner.reads_started();
+    end
     entry = tracker.claim(address_seen, int'(length_seen), problem);
     if (problem != "") begin
       fail(problem);
+    end
+    if (entry != null && first_read) begin
+      check_staging_limit(entry.owner);
     end
     read = new();
     read.tag = int'(read_tag);
@@ -489,10 +498,40 @@ module tde_tb;
     if (injecting("hang")) begin
       read.withheld = 1'b1;
     end
+    if (entry != null) begin
+      entry.owner.open_reads++;
+    end
     tag_busy[read.tag] = 1'b1;
     due_reads[read.due].push_back(read);
     reads_in_flight++;
     reads_total++;
+  endfunction
+
+  // A queue that holds staging slots reserves a WR only within its limit
+  // Slots of a WR whose reads are not all answered are surely still held, so their sum is a lower bound of the
+  // queue's held count when the new WR was reserved. The bound is skipped while a limit change may be in flight.
+  function automatic void check_staging_limit(WorkRequest request);
+    int held;
+    int limit;
+    WorkRequest other;
+    held = 0;
+    foreach (board.waiting[request.global_queue][i]) begin
+      other = board.waiting[request.global_queue][i];
+      if (other != request && other.open_reads > 0) begin
+        held += other.staging_slots();
+      end
+    end
+    if (held == 0 || request.accepted_cycle <= limit_stable_from[request.slice][request.queue]) begin
+      return;
+    end
+    limit = registers.limit(request.slice, request.queue);
+    if (injecting("staging_limit")) begin
+      limit = held;
+    end
+    if (held + request.staging_slots() > limit) begin
+      fail($sformatf("%s reserved %0d staging slots while its queue held at least %0d, limit %0d",
+                     request.describe(), request.staging_slots(), held, limit));
+    end
   endfunction
 
   // Completion credits
@@ -893,6 +932,9 @@ module tde_tb;
     if (read.next_beat == read.beats) begin
       ready_reads.delete(index);
       reads_in_flight--;
+      if (!read.stale && read.entry != null) begin
+        read.entry.owner.open_reads--;
+      end
       if (!read.stale) begin
         if (injecting("tag_hold")) begin
           tag_hold_until[read.tag] = cycle + 3000;
@@ -1000,6 +1042,7 @@ module tde_tb;
       ring_expected = 0;
       ring_epoch++;
       registers.reset();
+      settle_limits();
     end
     ring_rst_n <= !reset_next;
     if (!reset_next && ring_tx.size() > 0) begin
@@ -1012,6 +1055,15 @@ module tde_tb;
     end else begin
       ring_in_valid <= 1'b0;
       ring_in_data <= 16'(ring_random.next());
+    end
+  endfunction
+
+  // Skip the staging limit check for WRs accepted before a limit change has surely landed
+  function automatic void settle_limits();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+        limit_stable_from[s][q] = cycle + 400;
+      end
     end
   endfunction
 
@@ -1200,6 +1252,9 @@ module tde_tb;
     end
     check_access(ring_call_write, ring_call_node, ring_call_address, ring_call_data, out0, out1, out2);
     if (ring_call_write) begin
+      if (ring_call_node > 0 && ring_call_address >= 'h040 && ring_call_address < 'h040 + QUEUES_PER_SLICE) begin
+        limit_stable_from[ring_call_node-1][ring_call_address-'h040] = cycle;
+      end
       registers.write(ring_call_node, ring_call_address, ring_call_data);
       if (registers.is_counter(ring_call_node, ring_call_address)) begin
         counters.set(ring_call_node, ring_call_address, 0);

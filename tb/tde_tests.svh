@@ -361,6 +361,7 @@ task automatic test_reset_ring();
     ring_busy = 1'b1;
     ring_frames.delete();
     ring_expected = 1;
+    settle_limits();
     ring_tx.push_back({1'b1, 3'(node), 12'(address)});
     ring_tx.push_back(data);
     ring_tx.push_back(16'h0000);
@@ -702,7 +703,8 @@ task automatic test_config();
     ring_write(0, 'h004 + s, 16'h0001);
   end
   test_lone_queues();
-  test_queue_shares();
+  test_queue_shares(1, 5, 9, 16);
+  test_queue_shares(0, 12, 4, 40);
   end_checks();
 endtask
 
@@ -726,16 +728,16 @@ task automatic test_lone_queues();
   $display("config: three packets sent alone on each of the %0d queues", QUEUES);
 endtask
 
-// Deficit round robin between two busy queues of slice 1 with quanta 1 and 3
+// Deficit round robin between two busy queues of a slice with quanta 1 and 3
 // A busy queue of one-beat packets stops at a deficit of -1, so after a refill it holds q - 1 and sends exactly
 // q packets a round. A window of R refills starts inside a round entered with at most the ceiling 2q, which
 // sends up to 2q + 1, and ends inside a round of at most q. Each queue then sends q*(R - 1) + e packets, e from
 // 0 to 3q + 1, so the count of the quantum-3 queue minus three times the count of the quantum-1 queue lies
 // in -3*(3*1 + 1) to 1*(3*3 + 1), that is -12 to 10. A queue counts as busy while it holds at least LOWEST
-// WRs not yet on egress, one more than the FIFO, the top's buffer and the sequencer can hold picked.
-task automatic test_queue_shares();
+// WRs not yet on egress, one more than the FIFO, the top's buffer and the sequencer can hold picked. The
+// first skip packets are left out while both backlogs settle.
+task automatic test_queue_shares(int slice, int low_queue, int high_queue, int skip);
   localparam int WINDOW = 64;
-  localparam int SKIP = 16;
   localparam int LOWEST = EGRESS_FIFO_BEATS + EGRESS_CREDITS + 2;
   int low;
   int high;
@@ -744,16 +746,16 @@ task automatic test_queue_shares();
   int taken;
   int difference;
   string order;
-  low = QUEUES_PER_SLICE + 5;
-  high = QUEUES_PER_SLICE + 9;
+  low = slice * QUEUES_PER_SLICE + low_queue;
+  high = slice * QUEUES_PER_SLICE + high_queue;
   quanta = '{1, 3};
 
   // Set the quanta, swapped when a bad input is injected
   if (injecting("share")) begin
     quanta = '{3, 1};
   end
-  ring_write(2, low % QUEUES_PER_SLICE, 16'(quanta[0]));
-  ring_write(2, high % QUEUES_PER_SLICE, 16'(quanta[1]));
+  ring_write(slice + 1, low % QUEUES_PER_SLICE, 16'(quanta[0]));
+  ring_write(slice + 1, high % QUEUES_PER_SLICE, 16'(quanta[1]));
 
   // Load both queues evenly while egress is held
   egress_hold = 1'b1;
@@ -783,8 +785,9 @@ task automatic test_queue_shares();
   order = "";
   foreach (egress_queue_log[i]) begin
     if (egress_queue_log[i] != low && egress_queue_log[i] != high) begin
-      fail($sformatf("queue %0d sent a packet while slice 1 held only queues %0d and %0d", egress_queue_log[i], low, high));
-    end else if (i >= SKIP && taken < WINDOW && egress_depth_log[i] >= LOWEST) begin
+      fail($sformatf("queue %0d sent a packet while slice %0d held only queues %0d and %0d", egress_queue_log[i], slice,
+                     low, high));
+    end else if (i >= skip && taken < WINDOW && egress_depth_log[i] >= LOWEST) begin
       counts[egress_queue_log[i] == high ? 1 : 0]++;
       order = {order, egress_queue_log[i] == high ? "b" : "a"};
       taken++;
@@ -794,8 +797,8 @@ task automatic test_queue_shares();
   end
   difference = counts[1] - 3 * counts[0];
   $display("");
-  $display("config: quanta %0d and %0d on queues %0d and %0d of slice 1 gave the order %s", quanta[0], quanta[1],
-           low % QUEUES_PER_SLICE, high % QUEUES_PER_SLICE, order);
+  $display("config: quanta %0d and %0d on queues %0d and %0d of slice %0d gave the order %s", quanta[0], quanta[1],
+           low % QUEUES_PER_SLICE, high % QUEUES_PER_SLICE, slice, order);
   if (taken < WINDOW) begin
     fail($sformatf("queues with quanta 1 and 3 stayed busy for only %0d of the %0d packets counted", taken, WINDOW));
   end
@@ -805,8 +808,8 @@ task automatic test_queue_shares();
   end
 
   // Restore the default quanta
-  ring_write(2, low % QUEUES_PER_SLICE, 16'(DEFAULT_QUANTUM_BEATS));
-  ring_write(2, high % QUEUES_PER_SLICE, 16'(DEFAULT_QUANTUM_BEATS));
+  ring_write(slice + 1, low % QUEUES_PER_SLICE, 16'(DEFAULT_QUANTUM_BEATS));
+  ring_write(slice + 1, high % QUEUES_PER_SLICE, 16'(DEFAULT_QUANTUM_BEATS));
 endtask
 
 // Staging deadlocks
@@ -854,6 +857,21 @@ task automatic test_staging();
   ring_check(4, 'h045);
   ring_check(4, 'h046);
   $display("staging: queues with staging limits 1, 0 and 4 drained");
+
+  // Queue WRs of several slots behind each other on queues of slice 0 with limits 1, 6 and 17
+  ring_write(1, 'h04A, 16'h0001);
+  ring_write(1, 'h04B, 16'h0006);
+  for (int i = 0; i < 4; i++) begin
+    for (int q = 10; q <= 12; q++) begin
+      count = random.range(1, 4);
+      generator.split(32 * random.range(40, 100), count, lengths);
+      send(gather_request(q, 0, count, lengths));
+    end
+  end
+  wait_drained(40000);
+  ring_check(1, 'h04A);
+  ring_check(1, 'h04B);
+  $display("staging: queues of slice 0 with staging limits 1, 6 and 17 drained");
   end_checks();
 endtask
 
