@@ -44,18 +44,20 @@ set south_pin_span 80.0
 
 # Power grid
 # Straps are given as layer, width, spacing and offset in um. Neither M8 nor M9 carries a signal.
-# M9 straps run in VDD and VSS pairs every 50 um, so that a bump of either net can sit on any column of the bump grid.
+# M9 straps run in VDD and VSS pairs every 10 um, so that a bump of either net can sit on any column of the bump grid.
 # M7 to M9 have 0.4 ohm a square and M8 and M9 straps at most 2 um, so the upper straps are dense: with one 1.6 um
 # strap of each net every 25 um on M8 and every 50 um on M9, the drop from the bumps alone was 6.5% on average.
+# With M8 pairs every 12.5 um, VDD still dropped 2.1% at the tag-context SRAMs, most of it along M9; pairs every
+# 6.25 um brought both nets under 1.1%.
 set rail_layers {M1 M2}
 set straps {
   M5 0.12 0.072 0.300
   M6 0.288 0.096 0.513
   M7 1.088 4.312 2.0
-  M8 2.0 4.25 3.0
+  M8 2.0 1.125 1.0
   M9 2.0 3.0 2.5
 }
-set strap_pitches {M5 5.4 M6 5.4 M7 10.8 M8 12.5 M9 10.0}
+set strap_pitches {M5 5.4 M6 5.4 M7 10.8 M8 6.25 M9 10.0}
 set cut_pitch {M7 0.078 M9 0.114}
 set supply_pin_layer M9
 set block_supply_layer M6
