@@ -88,3 +88,25 @@ timeout 3600 $(VERILATOR) --cc --exe --build --timing --trace -O2 -j $(CHECK_THR
 endef
 traced_run = timeout 900 $(1)/obj/bench +verilator+seed+1 $(2) +vcd=$(3) > $(4) 2>&1 \
   || { tail -20 $(4); echo "FAIL the traced bench crashed or timed out"; exit 1; }
+
+# Two-state RTL bench: $(call rtl_bench,top,files,include folders,folder)
+rtl_bench = timeout 3600 $(VERILATOR) --binary --timing -O2 -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module $(1) $(addprefix -I,$(3)) -Mdir $(4)/obj -o bench $(2) > $(4)/build.log 2>&1 \
+  || { tail -20 $(4)/build.log; echo "FAIL the RTL bench did not build"; exit 1; }
+# Command of one run of it, to which the caller adds the plusargs: $(call rtl_run,folder)
+rtl_run = $(1)/obj/bench +verilator+seed+1
+
+# Netlist bench traced over a window: $(call window_bench,top,files,include folders,folder)
+# Tracing stops inside the cells and macros, so that the trace holds the nets of the netlists alone. Gate merging is
+# off because, with every net of a routed netlist traced, it stops the simulator with an internal error.
+define window_bench
+printf '`verilator_config\ntracing_off -scope "*"\ntracing_on -scope "*$(1).dut*"\ntracing_off -file "*/asap7sc7p5t_*"\ntracing_off -file "*/cell_models.v"\ntracing_off -file "*/power_cells.v"\ntracing_off -file "*/fakeram*"\n' > $(4)/window.vlt
+timeout 3600 $(VERILATOR) --cc --exe --build --timing --trace -O1 -fno-gate -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-PINMISSING --prefix Vbench --top-module $(1) $(addprefix -I,$(3)) -Mdir $(4)/obj -o bench $(4)/window.vlt $(2) \
+  $(abspath tests/window_main.cpp) > $(4)/build.log 2>&1 || { tail -20 $(4)/build.log; echo "FAIL the traced netlist bench did not build"; exit 1; }
+endef
+window_run = timeout 1800 $(1)/obj/bench +verilator+seed+1 +verilator+rand+reset+2 $(2) > $(3) 2>&1 \
+  || { tail -20 $(3); echo "FAIL the traced netlist bench crashed or timed out"; exit 1; }
+
+# Analysis in the layout tool on the checks' threads: $(call analysis,script,log)
+analysis = $(LAYOUT_TOOL) -threads $(CHECK_THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); echo "FAIL the analysis did not finish"; exit 1; }
