@@ -165,7 +165,7 @@ mutants:
 # Sign-off of every level, the slice first, because the top's check of its levels reads the slice's run
 # The top runs even where the slice fails, so that one call reports both levels.
 # The project's own checks of the targets that the sign-off does not measure follow, on the same layouts.
-OWN_CHECKS := check-scan check-x check-targets check-flat-timing
+OWN_CHECKS := check-scan check-x check-targets check-flat-timing check-power check-ir
 signoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds
 	@status=0; \
 	signoff run signoff/tde_slice.toml --out $(BUILD)/signoff/tde_slice -j $(THREADS) --record || status=1; \

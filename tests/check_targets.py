@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Gating, threshold, utilization, channel and macro enable targets
+# Gating, threshold, utilization, channel, macro enable, power and IR drop targets
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -352,6 +353,215 @@ def command_enables(options):
     sys.exit(1 if faults else 0)
 
 
+# Power window of a bench run, as options of the traced run
+def command_window(options):
+    start_ns, end_ns = read_window(options.log)
+    print(f"+trace_from_ns={start_ns:.1f} +trace_to_ns={end_ns:.1f}")
+
+
+def read_json(path):
+    try:
+        with open(path) as stream:
+            return json.load(stream)
+    except (OSError, ValueError) as error:
+        netlist.fail(f"cannot read {path}: {error}")
+
+
+def read_run_power(folder, run, coverage):
+    """Print the power of one traced run by level and return its standard-cell power in W, or None if poorly traced."""
+    start_ns, end_ns = read_window(os.path.join(folder, "window.log"))
+    try:
+        bench = open(os.path.join(folder, "bench.log")).read()
+    except OSError as error:
+        netlist.fail(f"cannot read the traced run's log: {error}")
+    errors = re.findall(r"^ERROR .*", bench, flags=re.M)
+    if errors:
+        netlist.fail(f"{run}: the traced run reports {errors[0]}")
+    printed = (re.findall(r"^FIGURE power_from_ns ([\d.]+)", bench, flags=re.M),
+               re.findall(r"^FIGURE power_to_ns ([\d.]+)", bench, flags=re.M))
+    if not printed[0] or not printed[1] or (float(printed[0][-1]), float(printed[1][-1])) != (start_ns, end_ns):
+        netlist.fail(f"{run}: the traced run did not print the untraced run's window {start_ns:.1f} to {end_ns:.1f} ns")
+    opened = re.search(r"^trace: opened at (\d+) steps", bench, flags=re.M)
+    closed = re.search(r"^trace: closed at (\d+) steps", bench, flags=re.M)
+    if not opened or not closed:
+        netlist.fail(f"{run}: the traced run did not open and close its trace")
+    traced = (int(opened.group(1)) / 1000.0, int(closed.group(1)) / 1000.0)
+    if abs(traced[0] - start_ns) > 1.0 or abs(traced[1] - end_ns) > 1.0:
+        netlist.fail(f"{run}: traced {traced[0]:.1f} to {traced[1]:.1f} ns, but the run's window is "
+                     f"{start_ns:.1f} to {end_ns:.1f} ns")
+
+    # Share of pins with an activity of their own
+    try:
+        timer = open(os.path.join(folder, "timer.log")).read()
+    except OSError as error:
+        netlist.fail(f"cannot read the timer log: {error}")
+    linked = re.search(r"^power: linked 4 slices, (\d+) cells, (\d+) macros", timer, flags=re.M)
+    annotated = re.search(r"^vcd\s+(\d+)\s*$", timer, flags=re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)\s*$", timer, flags=re.M)
+    parasitics = re.search(r"^power: parasitics (.*)$", timer, flags=re.M)
+    if not linked or not annotated or not unannotated or not parasitics:
+        netlist.fail(f"{run}: the timer log lacks the link, annotation or parasitics lines")
+    pins = int(annotated.group(1)) + int(unannotated.group(1))
+    percent = share(int(annotated.group(1)), pins)
+
+    # Sum every cell by level, the macros apart
+    macros = {entry["name"]: float(entry["total"]) for entry in read_json(os.path.join(folder, "macros.json"))}
+    cells = read_json(os.path.join(folder, "cells.json"))
+    groups = read_json(os.path.join(folder, "groups.json"))
+    if len(cells) != int(linked.group(1)) or len(macros) != int(linked.group(2)):
+        netlist.fail(f"{run}: the reports hold {len(cells)} cells and {len(macros)} macros, the design "
+                     f"{linked.group(1)} and {linked.group(2)}")
+    levels = {"top": 0.0}
+    for entry in cells:
+        if entry["name"] in macros:
+            continue
+        level = re.match(r"(u_slice\d+)/", entry["name"])
+        name = level.group(1) if level else "top"
+        levels[name] = levels.get(name, 0.0) + float(entry["total"])
+    if len(levels) != 5:
+        netlist.fail(f"{run}: found levels {sorted(levels)}, expected the top and four slices")
+    total = sum(levels.values())
+    reported = float(groups["Total"]["total"]) - float(groups["Macro"]["total"]) - float(groups["Pad"]["total"])
+    if abs(total - reported) > 0.01 * max(total, reported):
+        netlist.fail(f"{run}: cells add up to {total * 1e3:.3f} mW, the groups to {reported * 1e3:.3f} mW")
+    slices = " ".join(f"{levels[f'u_slice{index}'] * 1e3:.2f}" for index in range(4))
+    print(f"power: {run} window {start_ns:.1f} to {end_ns:.1f} ns, {percent:.1f}% of {pins} pins annotated, "
+          f"parasitics {parasitics.group(1)}")
+    print(f"power: {run} standard cells {total * 1e3:.3f} mW (top {levels['top'] * 1e3:.2f}, slices {slices}; "
+          f"clock network {float(groups['Clock']['total']) * 1e3:.2f}), SRAM macros {sum(macros.values()) * 1e3:.3f} mW")
+    if percent < coverage:
+        print(f"FAIL {run}: {percent:.1f}% of pins annotated from the trace, at least {coverage:.0f}%")
+        return None
+    return total
+
+
+# Idle and one-slice standard-cell power against full load
+def command_power(options):
+    full = read_run_power(options.full, "workload", options.coverage)
+    idle = read_run_power(options.idle, "idle", options.coverage)
+    one_slice = read_run_power(options.one_slice, "one_slice", options.coverage)
+    if None in (full, idle, one_slice):
+        sys.exit(1)
+    if full <= 0:
+        netlist.fail("full-load power is zero")
+    faults = 0
+    for run, power, limit in (("idle", idle, options.idle_limit), ("one_slice", one_slice, options.one_slice_limit)):
+        percent = share(power, full)
+        faults += report(percent > limit, f"{run} standard-cell power {power * 1e3:.3f} mW is {percent:.1f}% of full load "
+                                          f"{full * 1e3:.3f} mW (at most {limit:.0f}%)")
+    sys.exit(1 if faults else 0)
+
+
+# Names for the traced simulation
+# The simulator leaves names that begin with an underscore out of its trace, and its option to keep them stopped it with
+# an internal error on this testbench. The simulation copy of a netlist therefore takes a prefix on those names, and
+# the trace loses it again.
+TRACE_PREFIX = "trace"
+IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*")
+
+
+def command_trace_names(options):
+    text = sys.stdin.read()
+    if re.search(rf"\b{TRACE_PREFIX}_", text):
+        netlist.fail(f"the netlist already holds names that begin with {TRACE_PREFIX}_")
+    count = 0
+
+    def rename(match):
+        nonlocal count
+        if not match.group(0).startswith("_"):
+            return match.group(0)
+        count += 1
+        return TRACE_PREFIX + match.group(0)
+
+    sys.stdout.write(IDENTIFIER.sub(rename, text))
+    print(f"trace names: {count} names prefixed", file=sys.stderr)
+
+
+def command_vcd_names(options):
+    count = 0
+    try:
+        source = open(options.vcd, "rb")
+        target = open(options.out, "wb")
+    except OSError as error:
+        netlist.fail(f"cannot open the trace: {error}")
+    with source, target:
+        for line in source:
+            if line.startswith(b"$enddefinitions") or line.lstrip().startswith(b"$enddefinitions"):
+                target.write(line)
+                break
+            words = line.split(b" ")
+            stripped = line.lstrip()
+            if stripped.startswith((b"$var ", b"$scope ")):
+                for index, word in enumerate(words):
+                    if word.startswith(TRACE_PREFIX.encode() + b"_"):
+                        words[index] = word[len(TRACE_PREFIX):]
+                        count += 1
+                line = b" ".join(words)
+            target.write(line)
+        else:
+            netlist.fail(f"{options.vcd} ends inside its header")
+        while True:
+            block = source.read(1 << 24)
+            if not block:
+                break
+            target.write(block)
+    print(f"trace names: {count} names restored in {options.out}")
+
+
+# Static IR drop of both levels at a multiple of the workload's power
+def read_level_drops(folder, level, nets):
+    """Return each supply net's drop in percent of the supply, from a level's sign-off run at the workload's power."""
+    report = read_json(os.path.join(folder, "report.json"))
+    checks = report.get("checks", {})
+    if "ir" in report.get("not_run", []) or "ir" not in checks:
+        netlist.fail(f"{level}: the sign-off run in {folder} has no ir check")
+    if report.get("top") != level:
+        netlist.fail(f"{level}: the sign-off run in {folder} is of {report.get('top')}")
+
+    # Read each net's worst drop from its analysis log
+    # A ground net's log gives 0 V as its supply, so every drop is taken as a share of the highest supply.
+    readings = {}
+    for net in nets:
+        path = os.path.join(folder, "ir", f"{net}.log")
+        try:
+            text = open(path).read()
+        except OSError as error:
+            netlist.fail(f"{level}: cannot read {path}: {error}")
+        supply = re.search(r"^Supply voltage\s*:\s*(\S+)\s*V", text, flags=re.M)
+        worst = re.search(r"^Worstcase IR drop\s*:\s*(\S+)\s*V", text, flags=re.M)
+        percent = re.search(r"^Percentage drop\s*:\s*(\S+)\s*%", text, flags=re.M)
+        if not supply or not worst or not percent:
+            netlist.fail(f"{level}: {path} gives no supply voltage, worst drop or percentage")
+        readings[net] = (float(supply.group(1)), float(worst.group(1)), float(percent.group(1)))
+    supply = max(reading[0] for reading in readings.values())
+    if supply <= 0:
+        netlist.fail(f"{level}: no net of the run has a supply voltage")
+    drops = {}
+    for net, (_, worst, percent) in readings.items():
+        drops[net] = 100.0 * worst / supply
+        if abs(drops[net] - percent) > 0.01:
+            netlist.fail(f"{level}: {net} drops {drops[net]:.3f}% of {supply} V, its log says {percent}%")
+    figure = report.get("figures", {}).get("ir_drop_pct")
+    if figure is None or abs(float(figure) - max(drops.values())) > 0.01:
+        netlist.fail(f"{level}: the run's ir_drop_pct {figure} is not the worst of its nets' logs "
+                     + ", ".join(f"{net} {drop:.3f}%" for net, drop in drops.items()))
+    print(f"ir: {level} at workload power, run {folder} ({report.get('verdict')}, ir {checks['ir'].get('status')}): "
+          + ", ".join(f"{net} {drops[net]:.3f}%" for net in nets))
+    return drops
+
+
+def command_ir(options):
+    slice_drops = read_level_drops(options.slice_run, "tde_slice", options.nets)
+    top_drops = read_level_drops(options.top_run, "tde_top", options.nets)
+    faults = 0
+    for net in options.nets:
+        total = options.factor * (slice_drops[net] + top_drops[net])
+        faults += report(total > options.limit,
+                         f"{net} drop at {options.factor:g} x full load: {options.factor:g} x ({slice_drops[net]:.3f}% slice + "
+                         f"{top_drops[net]:.3f}% top) = {total:.3f}% (at most {options.limit:g}%)")
+    sys.exit(1 if faults else 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -381,9 +591,29 @@ def main():
     enables.add_argument("--run", required=True)
     enables.add_argument("--macros", type=int, default=26)
     enables.add_argument("--active", type=int)
+    window = commands.add_parser("window")
+    window.add_argument("--log", required=True)
+    power = commands.add_parser("power")
+    power.add_argument("--full", required=True)
+    power.add_argument("--idle", required=True)
+    power.add_argument("--one-slice", required=True)
+    power.add_argument("--idle-limit", type=float, default=15.0)
+    power.add_argument("--one-slice-limit", type=float, default=40.0)
+    power.add_argument("--coverage", type=float, default=95.0)
+    drop = commands.add_parser("ir")
+    drop.add_argument("--slice-run", required=True)
+    drop.add_argument("--top-run", required=True)
+    drop.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    drop.add_argument("--factor", type=float, default=1.25)
+    drop.add_argument("--limit", type=float, default=3.0)
+    commands.add_parser("trace-names")
+    vcd_names = commands.add_parser("vcd-names")
+    vcd_names.add_argument("--vcd", required=True)
+    vcd_names.add_argument("--out", required=True)
     options = parser.parse_args()
     handlers = {"gating": command_gating, "threshold": command_threshold, "utilization": command_utilization,
-                "channels": command_channels, "enables": command_enables}
+                "channels": command_channels, "enables": command_enables, "window": command_window, "power": command_power,
+                "ir": command_ir, "trace-names": command_trace_names, "vcd-names": command_vcd_names}
     handlers[options.command](options)
 
 

@@ -106,6 +106,81 @@ check-flat-timing:
 	  --sessions $(foreach session,$(FLAT_SESSIONS),$(subst :,_,$(session))) > $(FLAT)/summary.txt; \
 	  status=$$?; cat $(FLAT)/summary.txt; exit $$status
 
+# Standard-cell power of the idle and one-slice windows against full load
+# Before a level is placed its synthesized netlist stands in, and parasitics are read only when both levels are final.
+POWER := $(CHECKS)/power
+POWER_RUNS := workload idle one_slice
+POWER_BENCH := rtl/tde_pkg.sv $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+power_netlist = $(firstword $(wildcard $(BUILD)/flow_$(1)/6_final.v $(BUILD)/flow_$(1)/3_4_detail_place.v) $(BUILD)/flow_$(1)/synth/netlist.v)
+POWER_SLICE_NETLIST = $(call power_netlist,tde_slice)
+POWER_TOP_NETLIST = $(call power_netlist,tde_top)
+power_final = $(and $(filter %/6_final.v,$(POWER_SLICE_NETLIST)),$(filter %/6_final.v,$(POWER_TOP_NETLIST)))
+power_timer = POWER_SLICE_NETLIST=$(POWER)/levels/tde_slice.v POWER_TOP_NETLIST=$(POWER)/levels/tde_top.v \
+  POWER_SLICE_SPEF=$(if $(power_final),$(POWER)/levels/tde_slice.spef) POWER_TOP_SPEF=$(if $(power_final),$(POWER)/levels/tde_top.spef) \
+  POWER_SDC=constraints/tde_top.func.sdc POWER_SCOPE=TOP/tde_tb/dut POWER_VCD=$(1)/window.vcd POWER_OUT=$(1) \
+  $(call analysis,tests/power.tcl,$(1)/timer.log)
+
+.PHONY: check-power check-power-build check-ir
+check-power-build: $(POWER)/full/obj/bench $(POWER)/obj/bench
+$(POWER)/bench.inputs: FORCE
+	@mkdir -p $(POWER)
+	@$(call stamp,$@,$(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) $(POWER_BENCH) tests/cell_models.v tests/power_cells.v \
+	  $(wildcard models/*.sv),power bench)
+# Copy the levels that are simulated, so that the timer reads the same ones while a new layout is written.
+$(POWER)/netlist.v: $(POWER)/bench.inputs
+	@echo "check-power: top netlist $(POWER_TOP_NETLIST) with slice netlist $(POWER_SLICE_NETLIST)"
+	@rm -rf $(POWER)/levels && mkdir -p $(POWER)/levels
+	@cp $(POWER_TOP_NETLIST) $(POWER)/levels/tde_top.v && cp $(POWER_SLICE_NETLIST) $(POWER)/levels/tde_slice.v
+	@$(if $(power_final),cp $(TOP)/6_final.spef $(POWER)/levels/tde_top.spef && cp $(SLICE)/6_final.spef $(POWER)/levels/tde_slice.spef)
+	@$(call rvt_models,$(POWER)/levels/tde_top.v $(POWER)/levels/tde_slice.v) | python3 tests/check_targets.py trace-names > $@
+$(POWER)/full/obj/bench: $(POWER)/netlist.v
+	@mkdir -p $(POWER)/full
+	@echo "check-power: building the untraced netlist bench"
+	@$(call netlist_bench,tde_tb,-I$(abspath tb) $(abspath $(POWER_BENCH) tests/cell_models.v tests/power_cells.v $(wildcard models/*.sv)) \
+	  $(POWER)/netlist.v $(KIT_CELL_MODELS),,$(POWER)/full)
+$(POWER)/obj/bench: $(POWER)/netlist.v tests/window_main.cpp
+	@echo "check-power: building the traced netlist bench"
+	@$(call window_bench,tde_tb,$(abspath $(POWER_BENCH) tests/cell_models.v tests/power_cells.v $(wildcard models/*.sv)) \
+	  $(POWER)/netlist.v $(KIT_CELL_MODELS),$(abspath tb),$(POWER))
+
+# Each test runs whole and untraced for its window and its checks, then traced over that window alone.
+check-power: $(POWER)/full/obj/bench $(POWER)/obj/bench
+	@for run in $(POWER_RUNS); do \
+	  mkdir -p $(POWER)/$$run; \
+	  echo "check-power: bench run $$run, untraced, for its power window"; \
+	  $(call window_run,$(POWER)/full,+test=$$run,$(POWER)/$$run/window.log); \
+	  window=$$(python3 tests/check_targets.py window --log $(POWER)/$$run/window.log) || { echo "$$window"; exit 1; }; \
+	  echo "check-power: bench run $$run, traced over $$window"; \
+	  $(call window_run,$(POWER),+test=$$run $$window +stop_after_ns=100 +vcd=$(POWER)/$$run/sim.vcd,$(POWER)/$$run/bench.log); \
+	  python3 tests/check_targets.py vcd-names --vcd $(POWER)/$$run/sim.vcd --out $(POWER)/$$run/window.vcd || exit 1; \
+	  rm -f $(POWER)/$$run/sim.vcd; \
+	  echo "check-power: power of the $$run window at the typical corner"; \
+	  $(call power_timer,$(POWER)/$$run); \
+	done
+	@python3 tests/check_targets.py power --full $(POWER)/workload --idle $(POWER)/idle --one-slice $(POWER)/one_slice
+
+# Static IR drop of both levels at 1.25 times full load, from each level's sign-off run at the workload's power
+IR_RUNS := $(BUILD)/signoff
+check-ir:
+	@python3 tests/check_targets.py ir --slice-run $(IR_RUNS)/tde_slice --top-run $(IR_RUNS)/tde_top
+
+# Planted faults of the RTL bench, each in the run where its check acts, after every run has passed without one
+# The cell models stand in for the kit's clock gate, as in the traced bench.
+BENCH_FAULTS := $(CHECKS)/bench_faults
+bench_faults = python3 tests/bench_faults.py --design design.json --bench tb --jobs $(CHECK_THREADS) \
+  --command '$(call rtl_run,$(BENCH_FAULTS))' --list $(1) --folder $(2)
+
+.PHONY: check-bench-faults
+$(BENCH_FAULTS)/bench.inputs: FORCE
+	@mkdir -p $(BENCH_FAULTS)
+	@$(call stamp,$@,tests/cell_models.v $(BENCH_FILES) $(wildcard tb/*.svh),RTL bench)
+$(BENCH_FAULTS)/obj/bench: $(BENCH_FAULTS)/bench.inputs
+	@echo "check-bench-faults: building the RTL bench"
+	@$(call rtl_bench,tde_tb,$(abspath tests/cell_models.v $(BENCH_FILES)),$(abspath tb),$(BENCH_FAULTS))
+check-bench-faults: $(BENCH_FAULTS)/obj/bench
+	@rm -rf $(BENCH_FAULTS)/clean $(BENCH_FAULTS)/faults
+	@$(call bench_faults,tests/bench_faults.txt,$(BENCH_FAULTS)) --clean-runs --complete
+
 # Each check on its bad input must fail: $(call expect_failure,name,command,log)
 expect_failure = if ( $(2) ) > $(3) 2>&1; then echo "check-faults: $(1) passed a bad input"; exit 1; fi; \
   grep -q '^FAIL\|ERROR\|X CHECK FAIL' $(3) || { tail -5 $(3); echo "check-faults: $(1) failed without a finding"; exit 1; }; \
@@ -113,7 +188,7 @@ expect_failure = if ( $(2) ) > $(3) 2>&1; then echo "check-faults: $(1) passed a
 
 FAULTS := $(CHECKS)/faults
 check-faults: THREADS = $(CHECK_THREADS)
-check-faults:
+check-faults: $(BENCH_FAULTS)/obj/bench
 	@mkdir -p $(FAULTS)/scan_enable
 	@$(call expect_failure,scan chain over 500 and across domains,\
 	  python3 tests/scan_chains.py trace --netlist tests/cases/scan_long_chain.v --out $(FAULTS)/long_chain.tsv --header $(FAULTS)/long_chain.svh,$(FAULTS)/scan_long_chain.log)
@@ -145,6 +220,9 @@ check-faults:
 	@$(call expect_failure,macro enable of an idle slice,\
 	  python3 tests/check_targets.py enables --run one_slice --active 0 --macros 3 --vcd tests/cases/one_slice_idle_enable.vcd \
 	  --log tests/cases/one_slice_idle_enable.log,$(FAULTS)/one_slice_enable.log)
+	@rm -rf $(FAULTS)/bench_faults
+	@$(call expect_failure,bench fault in a run where it never acts,\
+	  $(call bench_faults,tests/cases/bench_fault_wrong_run.txt,$(FAULTS)/bench_faults),$(FAULTS)/bench_faults.log)
 	@$(flat_inputs)
 	@rm -rf $(FAULTS)/flat
 	@$(call expect_failure,flat timing with a faster core clock,\
@@ -152,4 +230,11 @@ check-faults:
 	  python3 tests/flat_timing.py --reports $(FAULTS)/flat --sessions func_SS,$(FAULTS)/flat_timing.log)
 	@grep -q '^FAIL func_SS: negative setup slack' $(FAULTS)/flat_timing.log || \
 	  { echo "check-faults: flat timing failed, but not on the faster clock"; exit 1; }
+	@$(call expect_failure,idle power against full load,\
+	  python3 tests/check_targets.py power --full tests/cases/power_idle_high/workload --idle tests/cases/power_idle_high/idle \
+	  --one-slice tests/cases/power_idle_high/one_slice,$(FAULTS)/power.log)
+	@$(call expect_failure,IR drop of both levels,\
+	  python3 tests/check_targets.py ir --slice-run tests/cases/ir_top_high/tde_slice --top-run tests/cases/ir_top_high/tde_top,$(FAULTS)/ir.log)
+	@$(call expect_failure,IR drop without the top's run,\
+	  python3 tests/check_targets.py ir --slice-run tests/cases/ir_top_high/tde_slice --top-run tests/cases/ir_top_high/missing,$(FAULTS)/ir_missing.log)
 	@echo "check-faults: every check failed on its bad input"
