@@ -23,9 +23,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
-# The SRAM inputs need 50 ps of hold, which the fast corner binds.
+# The SRAM inputs need 50 ps of hold, which the fast corner binds. Hold buffers keep hold_setup_margin of setup slack,
+# since a port register's hold window leaves its setup little room.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -20,7 +20,7 @@ report_stage global_route_first
 # Repair on the routed estimate, then route the changes
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

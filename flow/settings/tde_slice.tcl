@@ -73,6 +73,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_max_skew 30
 # Hold is repaired to 15 ps over the limit, because extracted wires and the flat timing of the top read a few ps worse.
 set hold_margin 15
+set hold_setup_margin 0
 
 # Routing and fill
 set route_adjustment 0.25
