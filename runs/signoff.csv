@@ -1,0 +1,22 @@
+name,figure,value
+tde_slice,bench_cycles,25624
+tde_slice,bench_egress_bytes_per_cycle,32
+tde_slice,bench_inline_latency_cycles,16
+tde_slice,bench_inline_one_slice_bytes_per_cycle,15.089
+tde_slice,bench_one_slice_bytes_per_cycle,8.022
+tde_slice,bench_power_from_ns,6713.5
+tde_slice,bench_power_to_ns,18713.5
+tde_slice,bench_slow_host_bytes_per_cycle,24.016
+tde_slice,cell_area_um2,11034.1
+tde_slice,core_area_um2,35436
+tde_slice,die_area_um2,36304.3
+tde_slice,excepted_endpoints,160
+tde_slice,exceptions,10
+tde_slice,hold_slack_ns,0.013315
+tde_slice,max_delays_ns,11
+tde_slice,period_ns,1
+tde_slice,power_mw,47.7494
+tde_slice,setup_slack_ns,0.041541
+tde_slice,synth_cells,47696
+tde_slice,timed_endpoints,72244
+tde_slice,wire_length_um,568469
