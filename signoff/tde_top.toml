@@ -138,3 +138,9 @@ scheme = "qualified"
 from = ["u_ring_node.result_data", "u_ring_node.result_miss"]
 to = ["u_ring_node.ring_out_data"]
 reason = "held stable in the core domain while the acknowledge is high; the ring side sends them after the synchronized acknowledge rises"
+
+# Inputs that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["work_tkeep"]
+reason = "the work stream's byte counts come from the WR header, so work_tkeep is ignored, as the interface states"
