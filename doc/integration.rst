@@ -1,7 +1,7 @@
 Integrating the transmit data engine
 ====================================
 
-The transmit data engine (``tde_top``) is a hard block of about 430 x 270 um that assembles the egress packets of one 200G port. The NIC places two copies. Each copy has one supply, two clocks and its own bumps. Its host-side ports face west, toward the host interface and the work-request source, and its egress faces east, toward the packet builder. The configuration ring and scan come in on the south edge. This guide says what you must provide around the block. The ports and their protocols are given in *Interface of the transmit data engine*, and the floorplan and supply in the sections "Floorplan" and "Power and supply" of *Transmit data engine specification*.
+The transmit data engine (``tde_top``) is a hard block of 559.60 x 339.12 um that assembles the egress packets of one 200G port. The NIC places two copies. Each copy has one supply, two clocks and its own bumps. Its host-side ports face west, toward the host interface and the work-request source, and its egress faces east, toward the packet builder. The configuration ring and scan come in on the south edge. This guide says what you must provide around the block. The ports and their protocols are given in *Interface of the transmit data engine*, and the floorplan and supply in the sections "Floorplan" and "Power and supply" of *Transmit data engine specification*.
 
 Clocks
 ------
@@ -147,7 +147,7 @@ Place the host interface and the work-request source against the west edge and t
 Power supply and bumps
 ----------------------
 
-The engine has one supply, ``VDD`` and ``VSS``, with no power switch and no retention. Its bumps sit on M9 at 50 um pitch over the whole outline and alternate between ``VDD`` and ``VSS`` along each row and column, about 40 sites in all. Align the package's bump array to them. The LEF view shows the bump sites as supply pins on M9.
+The engine has one supply, ``VDD`` and ``VSS``, with no power switch and no retention. Its bumps sit on M9 at 50 um pitch over the whole outline and alternate between ``VDD`` and ``VSS`` along each row and column, 77 sites in all. Align the package's bump array to them. The LEF view shows the bump sites as supply pins on M9.
 
 The static drop inside the engine is held to 2.4% of the supply at full-load power, which is 3% at 1.25 times that power. The drop from the package to the bumps is yours and is not part of that figure. The full-load power is estimated at about 3 W/mm2, about 350 mW for one engine, which gives about 25 mA for each ``VDD`` bump at 0.7 V. Both figures will be replaced by the power analysis of the routed design.
 
@@ -186,4 +186,4 @@ What is estimated
 
 The kit's SRAMs come with a typical view only (0.7 V, 25 C). Any timing figure through a macro, at the slow and the fast corner, therefore rests on that view and is an estimate, and so are the macro arcs of the Liberty view. Their powers in the IR analysis are fixed estimates (5 mW for a 256x128 or 64x256, 2 mW for a 128x64 and 3 mW for a 256x64). The SRAMs have no layout, so DRC and LVS do not see inside them, and you must replace them with memories of the same footprint, pins and timing.
 
-Until the first synthesis, the cell counts, the slice outline, the die size and the scan chain count are estimates from the specification. The spine height is confirmed at global route. Power figures and the supply current are estimates until the power analysis of the routed design.
+The outline, the pins, the cell counts and the scan chains are those of the routed design at RTL freeze. Power figures and the supply current rest on the workload's activity and on the estimated SRAM powers, so they are estimates.

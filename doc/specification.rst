@@ -312,7 +312,9 @@ Slice outline
      - 21,917
      - 2:1 rectangle of 209 x 105 um
 
-The macros fill about a third of the core, and the cells take about 30% of the area that the macros leave. That room is needed for the 256-bit buses at the port edge and in the byte merge.
+The first synthesis replaced the estimate: the slice has 47,696 cells and 16,513 flops, so its outline grew to 269.46 x 134.73 um (36,304 um2). In the routed slice the standard cells with taps take 11,034 um2 and the macros 7,535 um2 of a 267.30 x 132.57 um core, 52.7% utilization. The routed slice's figures stand in the run records.
+
+The planned macros fill about a third of the core, and the cells take about 30% of the area that the macros leave. That room is needed for the 256-bit buses at the port edge and in the byte merge.
 
 Slice arrangement
 ~~~~~~~~~~~~~~~~~
@@ -392,7 +394,7 @@ A spine of height ``h`` um has ``h / 0.048`` tracks on M4 and ``h / 0.064`` on M
 Die
 ~~~
 
-The die is two slice widths and the channel wide, 2 x 209 + 12 = 430 um, and two slice heights and the spine high, 2 x 105 + 60 = 270 um. Both figures are estimates until the first synthesis fixes the slice outline.
+The die is two slice widths and the channel wide, and two slice heights and the spine high, with margins of 4 to 6 um at the edges. With the routed slice outline and a 10.8 um channel it is 559.60 x 339.12 um (189,772 um2).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -418,7 +420,7 @@ M8 and M9 carry no signal at either level.
 Power and supply
 ----------------
 
-The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit on M9 at 50 um pitch over the whole outline and alternate between ``VDD`` and ``VSS`` along each row and column. The 430 x 270 um die has about 40 bump sites, 20 of each net, and each slice lies under about eight of them.
+The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit on M9 at 50 um pitch over the whole outline and alternate between ``VDD`` and ``VSS`` along each row and column. The 559.60 x 339.12 um die has 77 bump sites, 39 of ``VDD`` and 38 of ``VSS``, and each slice lies under about 15 of them.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -450,11 +452,11 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit 
    * - ``tde_top``
      - M8
      - horizontal
-     - Straps
+     - Straps, 2 um wide, a pair every 6.25 um
    * - ``tde_top``
      - M9
      - vertical
-     - Straps that carry the bumps
+     - Straps, 2 um wide, a pair every 10 um, that carry the bumps; each 16 um bump lands on the two straps of its net beneath it
 
 Static IR drop
 ~~~~~~~~~~~~~~
