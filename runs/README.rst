@@ -116,6 +116,50 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 51,221 placed
      - 8,816
      - `Routing both levels`_
+   * - 7
+     - slice
+     - final, GDS
+     - +34.7
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 47,696
+     - 11,034
+     - `Port buffers, supply pins and the top's grid`_
+   * - 7
+     - top
+     - final, GDS
+     - +14.8
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 27,872
+     - -
+     - `Port buffers, supply pins and the top's grid`_
+   * - 8
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +41.5
+     - 0
+     - +13.3
+     - -
+     - 0
+     - 47,696
+     - 11,034
+     - `Whole sign-off of both levels`_
+   * - 9
+     - top
+     - whole sign-off
+     - +14.9
+     - 0
+     - +12.5
+     - -
+     - 105
+     - 27,872
+     - -
+     - `Whole sign-off of both levels`_
 
 First synthesis and placement
 -----------------------------
@@ -198,3 +242,76 @@ Mutants
 The mutation check draws 30 mutants over all modules and 20 more in control logic, and the bench must catch 85% and 70% of them. On the top's draw the first run caught 21 of 30. The survivors pointed at what the bench did not look at: register writes of slice 0 that were never read back, the queue weights, ring accesses to stopped slices, the work port's rate, and a WR marked as having issued all its reads from its header on. New checks (a sweep of every QUANTUM and STAGING_LIMIT, three packets from each of the 128 queues alone, bursts that must keep ``work_tready`` high, gathered WRs on separate queues while reads are held) took it to 25 and then 26 of 30, with 16 of 20 in control logic (``build/signoff_runs/tde_top_mutants3``, 86.7% and 80%).
 
 The four survivors of the first set only add clock enables or wake-ups (``merge_busy`` stuck at 1, ``row_available`` recomputed every cycle, the ring wake counter) or lower the slice's ``busy``, where in every run other wake signals kept its clock running. No run saw them at the ports.
+
+Port buffers, supply pins and the top's grid
+--------------------------------------------
+
+Both levels were built again from a clean build folder with the RTL of commit 97e59b5, whose assertions wait for the reset to act. The first whole sign-off of the new slice stopped on two findings of the flow:
+
+.. code-block:: text
+
+   FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: wr_valid
+   FAIL  grid         fail pins: 192746 supply pins are on no net of their kind (global_connect ties cells that were added late)
+
+Timing repair after the clock tree had removed the input buffer of ``wr_valid`` and hung a clock gate's enable on the port net. The port nets now carry do-not-touch from the buffer step on (commit ce282f5). That first version also marked ``VDD`` and ``VSS``, so the fill stage's ``global_connect`` skipped them and no filler reached a supply; only signal ports are marked since (commit d264511).
+
+The top's drop analysis, run with the sign-off's ir check and each slice counted at 47 mW, showed ``VDD`` worse than ``VSS`` everywhere, 0.9% against 0.3% even beside a bump. Swapping the bump nets left ``VDD`` worst, so the cause lay in the grid. Doubling the M8 straps (commit 121d082) cured both nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top grid
+     - VDD drop
+     - VSS drop
+   * - M8 pairs every 12.5 um
+     - 2.13%
+     - 1.43%
+   * - The same, bump nets swapped
+     - 2.19%
+     - 1.38%
+   * - M8 pairs every 6.25 um
+     - 0.90%
+     - 1.03%
+
+The denser grid came with a setup slack of +1.9 ps at the top by the flow's timer, and flat timing missed one completion-data port by 0.87 ps. Its path held eight hold buffers, which hold repair had added until setup was almost gone. The hold repairs now keep 10 ps of setup slack at the top (commit 7185100), which gave +14.8 ps setup and +11.0 ps hold by the flow's timer. The slice's layout came out of the same flow with an identical GDS.
+
+Whole sign-off of both levels
+-----------------------------
+
+The slice's whole sign-off (run 8) passed every check; runs/excerpts/tde_slice_signoff.txt holds its verdict lines and its main items.
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS: 0.041541 ns, u_prefetch.slot_free[62] to u_prefetch.slot_free[32]
+                      hold/func/FF: 0.013315 ns, u_merge.carry[189] to u_egress.entry_data[0][172]/SI
+   PASS  ir           drop/VDD: 0.47757 % (at most 0.5), 3.34 mV at u_gather.u_entries.u_macro
+   PASS  mutants      26 of 30 caught, and 16 of 20 in control logic
+   SIGNOFF PASS tde_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's whole sign-off (run 9) ran on the top of commit 7185100 with the slice views of run 8. Every check that finished passed but one:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed (32 unread inputs listed: work_tkeep)
+   PASS  crossings    6 of 6, equiv, grid, placement, size, design, lvs, parasitics, electrical, corners, macros
+   PASS  slack        setup +14.9 ps at SS, hold +12.5 ps at FF (estimates), shift mode +7.32 ns
+   PASS  power, ir    VDD 0.90 %, VSS 1.04 % (at most 1.9), with each slice at its run's 47.7 mW
+   PASS  routing, clocks, sdc, constrained, exceptions, bench, coverage, rtl
+   PASS  mutants      26 of 30 caught, and 16 of 20 in control logic
+   FAIL  gatesim      12 of 24 items passed
+         fail final/test=workload: fails from seed2: %Error: tde_prefetch.sv:439: Assertion failed in
+              tde_tb.dut.u_u_slice0.u_prefetch: prefetch: read credit beyond the initial grant
+
+Diagnosis of the gate-level failure. All twelve runs pass on the synthesized netlist and on the final one from the other starts; from seed2 every run of the final netlist stops at 3 ns, inside the reset. The slices are simulated as RTL there. Their reset comes from registers of the top's reset control and from each slice's own reset register, all random at the start, and the pin's reset reaches them only after three edges. In this start a slice saw its reset low in the first cycle, which set its ``reset_seen`` guard, and high again in the next, while the top's random read-credit register returned a credit. The check needs a guard that waits for several consecutive reset cycles. That is an assertion-only change of the RTL after the freeze, with this report as its reason, and both levels must then be signed off again.
+
+The DRC check also failed:
+
+.. code-block:: text
+
+   FAIL  drc          fail rule/M7.W.2: 105 of 'Max. horizontal width of M7 : 640nm' at (3.08, 168.81) in tde_top,
+                      (8.48, 169.64) in tde_top, (132.68, 168.81) in tde_top and 102 more; stock blocks have none
+         note: the deck ran on 381 of the die's 1904 windows
+
+The markers lie on the top's M7 supply straps, which commit 86730c7 widened from 0.544 to 1.088 um to lower the drop. M7 allows at most 0.64 um. The fix is twice as many straps of at most 0.64 um, after which the top's drop must be measured again. The levels check passed, since the slice's run 8 passed on the same GDS and RTL.
+
+The project's own checks on these layouts: flat timing +13.2 ps setup at SS and +8.0 ps hold at FF in func mode, and +7,297 ps and +8.0 ps in shift mode; standard-cell power at idle 10.0% and with one slice 33.4% of the 58.6 mW of full load; IR drop at 1.25 times full load with both levels added 1.73% on VDD and 1.85% on VSS; 176 scan chains, the longest 471 flops, every one shifting.

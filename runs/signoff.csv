@@ -20,3 +20,24 @@ tde_slice,setup_slack_ns,0.041541
 tde_slice,synth_cells,47696
 tde_slice,timed_endpoints,72244
 tde_slice,wire_length_um,568469
+tde_top,bench_cycles,25624
+tde_top,bench_egress_bytes_per_cycle,32
+tde_top,bench_inline_latency_cycles,16
+tde_top,bench_inline_one_slice_bytes_per_cycle,15.089
+tde_top,bench_one_slice_bytes_per_cycle,8.022
+tde_top,bench_power_from_ns,6713.5
+tde_top,bench_power_to_ns,18713.5
+tde_top,bench_slow_host_bytes_per_cycle,24.016
+tde_top,cell_area_um2,8447.68
+tde_top,core_area_um2,109872
+tde_top,die_area_um2,189772
+tde_top,excepted_endpoints,160
+tde_top,exceptions,10
+tde_top,hold_slack_ns,0.012498
+tde_top,max_delays_ns,11
+tde_top,period_ns,1
+tde_top,power_mw,217.559
+tde_top,setup_slack_ns,0.014906
+tde_top,synth_cells,27872
+tde_top,timed_endpoints,62832
+tde_top,wire_length_um,932825
