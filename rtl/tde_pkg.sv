@@ -32,6 +32,10 @@ package tde_pkg;
   localparam int CPL_DRAIN_CYCLES = 4096;
   localparam int GATE_HOLD_CYCLES = 32;
 
+  // Simulation checks: cycles in a row that a reset must hold before a module's assertions start
+  localparam int RESET_CHECK_CYCLES = 4;
+  localparam int RESET_CHECK_BITS = 3;
+
   // Scan chains, set from the flop count of the first synthesis
   localparam int SLICE_SCAN_CHAINS = 36;
   localparam int TOP_SCAN_CHAINS = 32;

@@ -28,12 +28,20 @@ module tde_staging
   output logic                         staging_busy
 );
 
-  // The checks below start once the reset has acted: from an unknown start the state means nothing before it
-  logic reset_seen = 1'b0;
+  // The checks below start once the reset has held for RESET_CHECK_CYCLES cycles in a row. From an unknown start the
+  // state means nothing before that, and a reset that flickers while the synchronizers settle has not acted.
+  logic                            reset_seen = 1'b0;
+  logic [RESET_CHECK_BITS-1:0]     reset_run = '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      if (reset_run == RESET_CHECK_BITS'(RESET_CHECK_CYCLES - 1)) begin
+        reset_seen <= 1'b1;
+      end else begin
+        reset_run <= reset_run + RESET_CHECK_BITS'(1);
+      end
+    end else begin
+      reset_run <= '0;
     end
   end
 
