@@ -79,3 +79,8 @@ min = 31.68
 [[goal]]
 figure = "bench_inline_latency_cycles"
 max = 16
+
+# Outline from four slices at 54% utilization, a 60 um spine, a channel of at most 12 um and the routed edge margins
+[[goal]]
+figure = "die_area_um2"
+max = 186500
