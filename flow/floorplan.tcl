@@ -34,12 +34,13 @@ set site_width 0.054
 if {$env(FLOW_TOP) eq "tde_slice"} {
 
   # The die is a rectangle of the given proportion, and rows and sites fit it exactly. Taps are counted by rows.
+  # Rows snap to the nearest whole row, so that the outline stays within half a row of the target.
   set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
   set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $micron / $micron}]
   set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
   for {set pass 0} {$pass < 2} {incr pass} {
     set core_height [expr {sqrt($core_area / $width_over_height)}]
-    set rows [expr {int(ceil($core_height / $row_height))}]
+    set rows [expr {int(round($core_height / $row_height))}]
     set die_height [expr {$rows * $row_height + 2 * $core_margin}]
     set die_width [expr {$die_height * $width_over_height}]
     set core_width [expr {$die_width - 2 * $core_margin}]

@@ -191,7 +191,7 @@ def command_utilization(options):
     print(f"target: core {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um, {count} cells {cells:.0f} um2, "
           f"macros {macros:.0f} um2")
     failed = report(not low <= percent <= high,
-                    f"utilization {percent:.1f}% (target {options.target:.0f}%, accepted {low:.0f}% to {high:.0f}% here)")
+                    f"utilization {percent:.1f}% (target {options.target:.0f}%, accepted {low:.1f}% to {high:.1f}% here)")
     sys.exit(1 if failed else 0)
 
 
@@ -578,7 +578,7 @@ def main():
     utilization.add_argument("--lef", nargs="+", required=True)
     utilization.add_argument("--row-height", type=float, default=0.27)
     utilization.add_argument("--target", type=float, default=54.0)
-    utilization.add_argument("--band", type=float, nargs=2, default=(50.0, 58.0))
+    utilization.add_argument("--band", type=float, nargs=2, default=(53.5, 55.0))
     channels = commands.add_parser("channels")
     channels.add_argument("--def", dest="def_file", required=True)
     channels.add_argument("--lef", nargs="+", required=True)

@@ -6,9 +6,10 @@ set block_lefs {}
 set block_views {}
 
 # Floorplan
-# Scan, repair, hold buffers and the clock tree add about 15% to the cell area of the scan netlist.
+# Scan, repair, hold buffers and the clock tree add 11% to the cell area of the scan netlist (9,759 um2 at
+# floorplan against 10,848 um2 routed, taps aside, at RTL freeze).
 set utilization 0.54
-set cell_growth 1.15
+set cell_growth 1.11
 set width_over_height 2.0
 set core_margin 1.08
 set tap_distance 25
