@@ -48,16 +48,16 @@ set south_pin_span 80.0
 # M7 to M9 have 0.4 ohm a square and M8 and M9 straps at most 2 um, so the upper straps are dense: with one 1.6 um
 # strap of each net every 25 um on M8 and every 50 um on M9, the drop from the bumps alone was 6.5% on average.
 # With M8 pairs every 12.5 um, VDD still dropped 2.1% at the tag-context SRAMs, most of it along M9; pairs every
-# 6.25 um brought both nets under 1.1%.
+# 6.25 um brought both nets under 1.1%. M7 takes at most 0.64 um a wire, so its straps are 0.544 um every 5.4 um.
 set rail_layers {M1 M2}
 set straps {
   M5 0.12 0.072 0.300
   M6 0.288 0.096 0.513
-  M7 1.088 4.312 2.0
+  M7 0.544 2.156 2.0
   M8 2.0 1.125 1.0
   M9 2.0 3.0 2.5
 }
-set strap_pitches {M5 5.4 M6 5.4 M7 10.8 M8 6.25 M9 10.0}
+set strap_pitches {M5 5.4 M6 5.4 M7 5.4 M8 6.25 M9 10.0}
 set cut_pitch {M7 0.078 M9 0.114}
 set supply_pin_layer M9
 set block_supply_layer M6
