@@ -155,33 +155,51 @@ FORCE:
 
 # Sign-off checks of the sources, each in a folder of its own
 SIGNOFF_OUT := $(BUILD)/signoff_runs
+# The slice is tested where it stands, by the top's bench, so its own step checks only its design file.
 bench-slice:
-	signoff run signoff/tde_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/tde_slice_bench
+	signoff run signoff/tde_slice.toml --only lock,design --out $(SIGNOFF_OUT)/tde_slice_bench
 bench-top:
-	signoff run signoff/tde_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/tde_top_bench
+	signoff run signoff/tde_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/tde_top_bench -j $(THREADS)
 mutants:
-	signoff run signoff/tde_top.toml --only mutants --out $(SIGNOFF_OUT)/tde_top_mutants
+	signoff run signoff/tde_top.toml --only mutants --out $(SIGNOFF_OUT)/tde_top_mutants -j $(MUTANT_THREADS)
 
-# Sign-off of every level, the slice first, because the top's check of its levels reads the slice's run
-# The top runs even where the slice fails, so that one call reports both levels.
-# The project's own checks of the targets that the sign-off does not measure follow, on the same layouts.
-OWN_CHECKS := check-scan check-x check-targets check-flat-timing check-power check-ir
+# Sign-off of every level, the slice first, because the top's checks of its levels and power read the slice's run
+# The top runs even where the slice fails, so that one call reports both levels. The project's own checks of the
+# targets that the sign-off does not measure run beside the slice's sign-off on the same layouts, and the IR check,
+# which reads both runs, comes last.
+OWN_CHECKS := check-power check-flat-timing check-scan check-x check-targets
+.PHONY: own-checks
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	exit $$status
 signoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds
-	@status=0; \
+	@mkdir -p $(BUILD)/checks; status=0; \
+	echo "signoff: own checks beside the slice's sign-off, log in $(BUILD)/checks/own_checks.log"; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/checks/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/tde_slice.toml --out $(BUILD)/signoff/tde_slice -j $(THREADS) --record || status=1; \
 	signoff run signoff/tde_top.toml --out $(BUILD)/signoff/tde_top -j $(THREADS) --record || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	wait $$own || status=1; \
+	cat $(BUILD)/checks/own_checks.log; \
+	$(MAKE) --no-print-directory check-ir || { echo "signoff: check-ir failed"; status=1; }; \
 	exit $$status
 
 # Continuous integration: every step runs, and the summary line counts them
-CI_STEPS := bench-slice bench-top mutants ci-flow equivalence-slice early
+# The mutants run beside the other steps on cores of their own, and their log follows the others.
+CI_STEPS := bench-slice bench-top ci-flow equivalence-slice early
+CI_LOG := $(BUILD)/ci
+MUTANT_THREADS := 6
 .PHONY: ci bench-slice bench-top mutants
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOG); passed=0; failed=0; \
+	echo "ci: mutants, beside the other steps"; \
+	$(MAKE) --no-print-directory mutants > $(CI_LOG)/mutants.log 2>&1 & mutants=$$!; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	echo "ci: waiting for mutants"; \
+	if wait $$mutants; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: mutants failed"; fi; \
+	cat $(CI_LOG)/mutants.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
