@@ -16,11 +16,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -sink_clustering_enable
 
 # Time port budgets against the built tree
-# The constraints are read again, so that each port counts from its clock's mean arrival at the registers.
+# The constraints are read again once the wires are estimated, so that each port counts from its clock's mean arrival
+# at the registers as the wires delay it. Read before the estimate, the budgets followed a register that was near the
+# mean only without wires.
 set clock_tree_built 1
-read_sdc $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_sdc $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # Repair setup, then hold at both corners
 # The SRAM inputs need 50 ps of hold, which the fast corner binds. Hold buffers keep hold_setup_margin of setup slack,

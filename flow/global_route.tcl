@@ -15,6 +15,10 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_layer $route_adjustme
 # Route
 global_route -congestion_report_file $env(FLOW_REPORTS)/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Time port budgets against the routed estimate
+read_sdc $env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_stage global_route_first
 
 # Repair on the routed estimate, then route the changes
