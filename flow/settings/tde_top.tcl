@@ -8,7 +8,7 @@ set block_views {build/flow_tde_slice/views/tde_slice}
 # Floorplan
 # The outline follows from the slices: two above and two below the spine, a plain channel between west and east.
 set core_margin 1.08
-set slice_margin 4.32
+set slice_margin 4.05
 set spine_height 60.0
 set slice_channel 10.8
 set channel_limit 12.0
