@@ -206,6 +206,12 @@ ci:
 # Checks of targets outside the sign-off
 include tests/checks.mk
 
+# Hand-off views and the reports of timing, clocks, power and drop for idle, one slice and full load
+include flow/handoff.mk
+include tests/reports_timing.mk
+.PHONY: reports
+reports: reports-timing reports-clock
+
 # Pictures for the documents, drawn from each level's routed DEF
 doc/images/%.png: $(BUILD)/flow_%/6_final.def flow/picture.tcl
 	@mkdir -p doc/images
