@@ -282,10 +282,213 @@ The slice clock enable is set the cycle after the header enters dispatch, at lea
 Floorplan
 ---------
 
-Utilization at both levels is the standard-cell area (taps included, fill and decap not) plus the macro area, over the core area. The cell areas below are estimates from the planned cell counts. The first synthesis replaces them, sets ``QUEUES_PER_SLICE`` and fixes the slice outline, and the die size follows from that outline.
+Utilization at both levels is the standard-cell area (taps included, fill and decap not) plus the macro area, over the core area. The sizes below are measured on the synthesized netlists of commit d341d9a, which differs from the RTL freeze at commit 97e59b5 only in its assertions, and on the routed slice. The die size follows from the slice outline.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+Each combinational cell is counted in the unit of the nearest register or macro whose input cone holds it, so a unit's figure includes the logic in front of its registers. Cells that no register reaches are counted against the output ports, and at the top against the slices' inputs. Areas are the LEF sizes of the cells. You can print these tables from a synthesized or routed netlist with ``python3 tests/unit_cells.py NETLIST``, which fails when its totals differ from the netlist's.
+
+.. list-table:: Slice, synthesized netlist (build/flow_tde_slice/synth/netlist.v)
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Cells
+     - Cell area (um2)
+     - Flops
+     - Macro area (um2)
+   * - ``u_table``
+     - WR table
+     - 9,414
+     - 1,969.7
+     - 4,692
+     -
+   * - ``u_staging``
+     - Staging pool and its write buffer
+     - 5,587
+     - 1,110.3
+     - 2,330
+     - 5,617.9
+   * - ``u_intake``
+     - Intake
+     - 4,550
+     - 979.0
+     - 2,450
+     -
+   * - ``u_prefetch``
+     - Prefetch
+     - 5,679
+     - 926.8
+     - 1,400
+     -
+   * - ``u_egress``
+     - Egress FIFO
+     - 4,661
+     - 883.6
+     - 2,015
+     -
+   * - ``u_arbiter``
+     - Queue arbiter
+     - 6,466
+     - 863.7
+     - 628
+     -
+   * - ``u_merge``
+     - Byte merge
+     - 4,826
+     - 750.9
+     - 943
+     -
+   * - ``u_sequencer``
+     - Transmit sequencer
+     - 2,397
+     - 346.6
+     - 367
+     -
+   * - ``u_inline``
+     - Inline buffer
+     - 1,640
+     - 257.9
+     - 535
+     - 1,556.1
+   * - ``u_config``
+     - Slice configuration registers
+     - 812
+     - 188.0
+     - 512
+     -
+   * - ``u_ring``
+     - Ring node
+     - 544
+     - 81.4
+     - 99
+     -
+   * - ``u_gather``
+     - Gather store
+     - 79
+     - 4.2
+     - 0
+     - 361.2
+   * - ``u_holding_sync``
+     - Synchronizer of the ring node's holding level
+     - 5
+     - 0.8
+     - 2
+     -
+   * - Slice level
+     - Port input registers, reset registers and ``busy``
+     - 602
+     - 171.6
+     - 540
+     -
+   * - Output ports
+     - Logic that only the output ports reach
+     - 434
+     - 20.0
+     - 0
+     -
+   * - Total
+     -
+     - 47,696
+     - 8,554.7
+     - 16,513
+     - 7,535.2
+
+.. list-table:: Top, synthesized netlist (build/flow_tde_top/synth/netlist.v)
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Cells
+     - Cell area (um2)
+     - Flops
+     - Macro area (um2)
+   * - ``u_egress_arbiter``
+     - Egress arbiter, its buffer for each slice and the output stage
+     - 14,051
+     - 3,324.0
+     - 8,598
+     -
+   * - ``u_dispatch``
+     - Dispatch
+     - 4,064
+     - 817.2
+     - 1,978
+     -
+   * - ``u_completion_router``
+     - Completion router
+     - 2,417
+     - 484.5
+     - 1,393
+     -
+   * - ``u_tag_allocator``
+     - Tag allocator and the tag-context macros
+     - 3,242
+     - 425.5
+     - 549
+     - 1,404.5
+   * - ``u_read_arbiter``
+     - Read-request arbiter
+     - 1,617
+     - 334.2
+     - 807
+     -
+   * - ``u_ring_node``
+     - Ring node
+     - 349
+     - 50.3
+     - 94
+     -
+   * - ``u_top_config``
+     - Top configuration registers
+     - 224
+     - 35.9
+     - 64
+     -
+   * - ``u_slice_clock_control``
+     - Slice clock gates and their enables
+     - 209
+     - 29.9
+     - 52
+     -
+   * - ``u_reset_control``
+     - Reset synchronizers and their registers
+     - 33
+     - 7.3
+     - 23
+     -
+   * - Top level
+     - Registers of the ring ports
+     - 145
+     - 25.9
+     - 68
+     -
+   * - Output ports
+     - Logic that only the output ports reach
+     - 413
+     - 19.0
+     - 0
+     -
+   * - Slice inputs
+     - Logic that only the slices' inputs reach
+     - 1,108
+     - 49.4
+     - 0
+     -
+   * - Total
+     -
+     - 27,872
+     - 5,603.1
+     - 13,626
+     - 1,404.5
+
+The slice's flops take more than half of its cell area, and the WR table, staging pool, intake, prefetch and egress FIFO hold 78% of them. At the top the egress arbiter holds 63% of the flops. With four slices and the top, the engine has 218,656 cells after synthesis.
 
 Slice outline
 ~~~~~~~~~~~~~
+
+The slice core is sized from the cell area of the scan netlist at floorplan (9,759 um2, each flop counted at the area of its scan twin). That area is multiplied by 1.11, the growth to the routed cell area that was measured at the RTL freeze. The taps and macros are added, the sum is divided by 54%, and the core is made a 2:1 rectangle whose height snaps to the nearest whole row. The routed slice then measures:
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +496,9 @@ Slice outline
    * - Content
      - Area (um2)
      - Basis
-   * - Standard cells
-     - 4,300
-     - About 25,000 cells, estimate
+   * - Standard cells with taps
+     - 11,127
+     - 63,682 cells placed in the routed slice, fill and decap not counted
    * - Staging macros
      - 5,618
      - Four 256x128 of 16.72 x 84.0 um
@@ -306,15 +509,18 @@ Slice outline
      - 361
      - One 128x64 of 16.72 x 21.6 um
    * - Cells and macros
-     - 11,835
+     - 18,662
      -
-   * - Core at 54% utilization
-     - 21,917
-     - 2:1 rectangle of 209 x 105 um
+   * - Core at 54.0% utilization
+     - 34,578
+     - 264.06 x 130.95 um, 485 rows
+   * - Die
+     - 35,436
+     - 266.22 x 133.11 um, 1.08 um margins
 
-The first synthesis replaced the estimate: the slice has 47,696 cells and 16,513 flops, so its outline grew to 269.46 x 134.73 um (36,304 um2). In the routed slice the standard cells with taps take 11,034 um2 and the macros 7,535 um2 of a 267.30 x 132.57 um core, 52.7% utilization. The routed slice's figures stand in the run records.
+The routed utilization must lie between 53.5% and 55%. Snapping the core to whole rows moves it by up to half a row, about 0.1 points, and the repair buffers that the layout adds vary by about one point from the measured growth.
 
-The planned macros fill about a third of the core, and the cells take about 30% of the area that the macros leave. That room is needed for the 256-bit buses at the port edge and in the byte merge.
+The macros fill 22% of the core, and the cells take 41% of the area that the macros leave. That room is needed for the 256-bit buses at the port edge and in the byte merge.
 
 Slice arrangement
 ~~~~~~~~~~~~~~~~~
@@ -354,7 +560,7 @@ The slices block M1 to M6, M7 is vertical, and M8 and M9 carry no signal. A west
 Spine height
 ~~~~~~~~~~~~
 
-The spine's height is set by its horizontal wires, not by its cells. The top's 12,000 cells and two tag-context macros take about 3,500 um2, which is 14% of a 430 x 60 um spine. The worst cut is at the centre, between the west and east slices.
+The spine's height is set by its horizontal wires, not by its cells. The top's 27,872 cells (5,603 um2 after synthesis) and two tag-context macros (1,405 um2) take 7,008 um2, which is 27% of a 430 x 60 um spine. The worst cut is at the centre, between the west and east slices.
 
 .. list-table:: Wires across the centre cut of the spine
    :header-rows: 1
@@ -420,7 +626,7 @@ M8 and M9 carry no signal at either level.
 Power and supply
 ----------------
 
-The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit on M9 at 50 um pitch over the whole outline and alternate between ``VDD`` and ``VSS`` along each row and column. The 559.60 x 339.12 um die has 77 bump sites, 39 of ``VDD`` and 38 of ``VSS``, and each slice lies under about 15 of them.
+The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit on M9 at 50 um pitch over the whole outline and alternate between ``VDD`` and ``VSS`` along each row and column. The 553.07 x 336.69 um die has 77 bump sites, 39 of ``VDD`` and 38 of ``VSS``, and each slice lies under about 15 of them.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -428,42 +634,52 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit 
    * - Level
      - Layer
      - Direction
+     - Width and pitch
      - Role
    * - ``tde_slice``
      - M1, M2
      - horizontal
+     - 0.018 um rails on every cell row
      - Rails along the cell rows
    * - ``tde_slice``
      - M5
      - vertical
+     - 0.12 um, a VDD and VSS pair every 5.4 um
      - Straps, which also take the macros' M4 supply pins
    * - ``tde_slice``
      - M6
      - horizontal
+     - 0.288 um, a pair every 5.4 um
      - Straps and the slice's supply pins
    * - ``tde_top``
      - M1, M2, M5, M6
+     - as in the slice
      - as in the slice
      - Rails and straps of the spine and channel
    * - ``tde_top``
      - M7
      - vertical
+     - 0.544 um, a pair every 5.4 um
      - Straps over the whole die, landing on the slices' M6 pins
    * - ``tde_top``
      - M8
      - horizontal
-     - Straps, 2 um wide, a pair every 6.25 um
+     - 2.0 um, a pair every 6.25 um
+     - Straps over the whole die
    * - ``tde_top``
      - M9
      - vertical
-     - Straps, 2 um wide, a pair every 10 um, that carry the bumps; each 16 um bump lands on the two straps of its net beneath it
+     - 2.0 um, a pair every 10 um
+     - Straps that carry the bumps; each 16 um bump lands on the two straps of its net beneath it
+
+M7 takes at most 0.64 um a wire, so its straps stay at 0.544 um and come twice as often as the 10.8 um pitch that wider straps would need. M6 joins M7 with vias at a cut pitch of 0.078 um, and M8 joins M9 at 0.114 um, which the via spacing rules need.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 Static drop is linear in current, so the target of 3% per rail at 1.25 times full-load power is 2.4% at full-load power. A slice's drop adds to the top's drop at the slice's supply pins, so the 2.4% is shared out between the levels. The top takes 1.9% because its straps carry the current of all four slices from the bumps to the slices' pins. The slice takes 0.5% from its M6 pins down to its rails. The factor of 1.25 is the margin, and it covers the estimated SRAM powers and the cell power, which rests on the workload's activity.
 
-The sustained workload stands for full load. It runs all 128 queues with egress at full rate and completions at about 0.94 beats a cycle, which is the rate that its packet mix needs. The IR analysis takes each macro at a fixed power, whatever its activity.
+The sustained workload stands for full load. It runs all 128 queues with egress at full rate and completions at about 0.94 beats a cycle, which is the rate that its packet mix needs. Its whole run gives the activity, as for the full-load power below. The IR analysis adds each macro's power from the table to what its Liberty view gives at the activity, so the added part stays the same whatever the activity. The slice is fed over its M6 supply pins, and the top at its bump points.
 
 .. list-table:: SRAM power for IR (estimates)
    :header-rows: 1

@@ -164,7 +164,7 @@ Each row is one run of the flow or of the testbench that decided something. Slac
 First synthesis and placement
 -----------------------------
 
-The first synthesis of the full RTL at ``QUEUES_PER_SLICE`` = 32 gave 46,390 cells and 15,349 flops for the slice, against the 25,000 cells that the plan estimated, and 21,588 cells for the top (with the earlier egress hand-off). Most slice flops sit in the WR table (4,692), the intake buffer (2,450), the egress FIFO (2,094) and the prefetch (1,400). None of these scale with the queue count, so ``QUEUES_PER_SLICE`` can't bring the slice near 25,000 cells. On the RTL of the second placement the slice synthesized to 48,269 cells (16,509 flops) at 32 queues and 43,217 cells (15,545 flops) at 16 queues. Since 16 queues would still be 73% over the estimate, halve the engine's queues and cut the cells by only a tenth, ``QUEUES_PER_SLICE`` stays at 32: that is the function the requirements describe, and 48,269 cells lie nearest the 50,000 cells that the slice's sign-off limits plan, within the 1.5 times that the size check allows. 82% of the slice's flops and 70% of the top's sat behind a clock gate, short of 92%. The scan chain counts follow from the flop counts: 36 chains a slice and 32 at the top, at most about 440 flops each.
+The first synthesis of the full RTL at ``QUEUES_PER_SLICE`` = 32 gave 46,390 cells and 15,349 flops for the slice, against the 25,000 cells that the plan estimated, and 21,588 cells for the top (with the earlier egress hand-off). Most slice flops sit in the WR table (4,692), the intake buffer (2,450), the egress FIFO (2,094) and the prefetch (1,400). None of these scale with the queue count, so ``QUEUES_PER_SLICE`` can't bring the slice near 25,000 cells. On the RTL of the second placement the slice synthesized to 48,269 cells (16,509 flops) at 32 queues and 43,217 cells (15,545 flops) at 16 queues. ``QUEUES_PER_SLICE`` stays at 32 for two reasons. At 16 queues the slice would still be 73% over the estimate, so halving the engine's queues would cut the cells by only a tenth. The requirements also ask for a one-cycle pick among the ready flags of 32 queues and for a full load of 128 queues. The ``cells`` figure of 50,000 in the slice's sign-off limits is a ceiling at twice the estimate, not a planned size, so it gives no reason for either count. 82% of the slice's flops and 70% of the top's sat behind a clock gate, short of 92%. The scan chain counts follow from the flop counts: 36 chains a slice and 32 at the top, at most about 440 flops each.
 
 The slice outline was sized from the measured cell area: 264.06 x 132.03 um, 50.2% utilization at placement. Its worst path (-36.1 ps) ran from the ``core_rst_n`` input through its reset tree. The top, at 549.6 x 335.1 um with a 10.8 um channel, failed by 123.6 ps on ``read_ready`` feeding the tag in-use bits through a fan-out of 29.
 
