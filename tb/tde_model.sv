@@ -429,6 +429,7 @@ package tde_model;
     int error_beat;
     bit stale;
     bit withheld;
+    bit kept_for_last;
     GatherEntry entry;
   endclass
 

@@ -328,16 +328,8 @@ module tde_tb;
     end
   endfunction
 
+  // Unknown fields of a valid read request or egress beat
   function automatic void check_unknown();
-    logic [3:0] control;
-    control = {work_tready, read_valid, cpl_credit, egress_tvalid};
-    if (injecting("unknown")) begin
-      control[0] = 1'bx;
-    end
-    if ($isunknown(control)) begin
-      fail($sformatf("unknown control output: work_tready %b read_valid %b cpl_credit %b egress_tvalid %b",
-                     control[3], control[2], control[1], control[0]));
-    end
     if (read_valid === 1'b1 && ($isunknown({read_addr, read_len, read_tag}) || injecting("unknown_read"))) begin
       fail("unknown read request fields while read_valid is high");
     end
@@ -483,6 +475,7 @@ module tde_tb;
     read.error_beat = 0;
     read.stale = 1'b0;
     read.withheld = 1'b0;
+    read.kept_for_last = 1'b0;
     read.entry = entry;
     if (entry != null && error_percent > 0 && core_random.chance(error_percent)) begin
       read.error = 1'b1;
@@ -898,6 +891,9 @@ module tde_tb;
       return;
     end
     index = core_random.below(ready_reads.size());
+    if (ready_reads[index].kept_for_last && ready_reads.size() > 1) begin
+      index = (index + 1) % ready_reads.size();
+    end
     read = ready_reads[index];
     if (read.withheld && read.next_beat == read.beats - 1) begin
       quiet_completions();

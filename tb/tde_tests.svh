@@ -194,8 +194,25 @@ task automatic test_idle();
   quiet_window = 1'b0;
   $display("FIGURE power_from_ns %0.1f", from_ns);
   $display("FIGURE power_to_ns %0.1f", $realtime);
+  wake_by_ring();
   sweep_registers();
   end_checks();
+endtask
+
+// Read each slice's STATUS while every slice clock is stopped, so that only the access can wake the slice
+// The access is checked against the 64 ring cycles of the interface like any other, and the slices
+// are left idle well past GATE_HOLD_CYCLES between accesses.
+task automatic wake_by_ring();
+  longint longest;
+  longest = 0;
+  for (int s = 0; s < SLICES; s++) begin
+    wait_cycles(4 * GATE_HOLD_CYCLES);
+    ring_check(s + 1, 'h082);
+    if (ring_frame_end - ring_frame_start > longest) begin
+      longest = ring_frame_end - ring_frame_start;
+    end
+  end
+  $display("idle: a ring access woke each stopped slice, the longest in %0d ring cycles", longest);
 endtask
 
 // Write every configuration register of every slice, then read all back
@@ -325,10 +342,59 @@ task automatic test_reset_core();
   ring_check(0, 'h007);
   wait_drained(4000);
 
+  reset_emptied_queues();
+
   // Carry on with traffic
   feed(4000, -1);
   end_checks();
   $display("reset_core: %0d post-reset reads used tags of stale reads", stale_tags_reused);
+endtask
+
+// A core reset while every queue holds a staging slot
+// With STAGING_LIMIT 1 a queue reserves only while it holds no slot. Every queue holds one when the reset comes,
+// because the completions of its one-slot WR are held back, and every queue must take a new one-slot WR after
+// the drain window. The limits stay at 1 for the rest of the run.
+task automatic reset_emptied_queues();
+  int lengths [4];
+  longint start;
+  for (int s = 0; s < SLICES; s++) begin
+    for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+      if (registers.limit(s, q) != 1) begin
+        ring_write(s + 1, 'h040 + q, 16'h0001);
+      end
+    end
+  end
+
+  // Hold a slot on every queue
+  completion_percent = 0;
+  for (int q = 0; q < QUEUES; q++) begin
+    lengths = '{0, 0, 0, 0};
+    lengths[0] = random.range(1, MAX_READ_BYTES);
+    send(gather_request(q, 0, 1, lengths));
+  end
+  wait_until_sent(2000);
+  start = cycle;
+  while (reads_in_flight < QUEUES && cycle - start < 2000) begin
+    @(posedge core_clk);
+  end
+  if (reads_in_flight < QUEUES) begin
+    fail($sformatf("only %0d of %0d one-slot WRs issued their read before the reset", reads_in_flight, QUEUES));
+  end
+
+  // Reset the core, then give every queue a new WR
+  core_reset_left = 10;
+  while (core_reset_left > 0 || !core_rst_n) begin
+    @(posedge core_clk);
+  end
+  completion_percent = 100;
+  wait_cycles(core_reset_end + CPL_DRAIN_CYCLES - cycle);
+  for (int q = 0; q < QUEUES; q++) begin
+    lengths = '{0, 0, 0, 0};
+    lengths[0] = random.range(1, MAX_READ_BYTES);
+    send(gather_request(q, 0, 1, lengths));
+  end
+  wait_drained(20000);
+  $display("reset_core: every queue took a one-slot WR with STAGING_LIMIT 1 after a reset in which it held a slot");
 endtask
 
 // Ring reset alone in mid-access
@@ -545,7 +611,7 @@ task automatic test_config();
   longint malformed_start;
   longint malformed_end;
   string order;
-  watchdog_cycles = 80000;
+  watchdog_cycles = 120000;
   latency_low = 200;
   latency_high = 500;
 
@@ -705,7 +771,125 @@ task automatic test_config();
   test_lone_queues();
   test_queue_shares(1, 5, 9, 16);
   test_queue_shares(0, 12, 4, 40);
+  test_queue_turns();
+  test_deficit_wait();
   end_checks();
+endtask
+
+// Refills of queues with QUANTUM 1 against queues of the default quantum
+// A queue with QUANTUM 1 and one-beat packets holds a deficit of -1 to 2. A queue of the default quantum with
+// two-beat packets stays eligible for 31 packets after its first refill, and no refill comes while it is, so a
+// queue with QUANTUM 1 takes two turns before the last packet of such a queue has left. The bound allows two more,
+// for a pick made while the group was still loading and for a head that shows up late after a pick. Each round
+// first stalls every slice's sequencer behind two long packets of another queue while egress is held, then loads
+// two queues of each kind, so that all their packets are ready before the first of them is picked. Egress then
+// runs at 40%, so that a queue's next head is ready well before its next turn. The even queues and then the odd
+// queues take QUANTUM 1, and the odd queues keep it for the rest of the run.
+task automatic test_queue_turns();
+  localparam int GROUP = 4;
+  localparam int DEPTH = 7;
+  localparam int MOST_TURNS = 4;
+  int turns [SLICES][$];
+  int last_default;
+  int counted [GROUP];
+  int limit;
+  int plug;
+  int quantum;
+  string order;
+  limit = injecting("turns") ? 1 : MOST_TURNS;
+  for (int parity = 0; parity < 2; parity++) begin
+
+    // Set the quanta that differ, the earlier writes of the run included
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 0; q < QUEUES_PER_SLICE; q++) begin
+        quantum = q % 2 == parity ? 1 : DEFAULT_QUANTUM_BEATS;
+        if (registers.quantum[s][q] != 8'(quantum)) begin
+          ring_write(s + 1, q, 16'(quantum));
+        end
+      end
+    end
+    for (int first = 0; first < QUEUES_PER_SLICE; first += GROUP) begin
+
+      // Stall the sequencers, then load the group's queues in turn
+      plug = (first + GROUP) % QUEUES_PER_SLICE;
+      egress_hold = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          send(inline_request(s * QUEUES_PER_SLICE + plug, MAX_INLINE_BYTES));
+        end
+      end
+      wait_until_sent(500);
+      wait_cycles(60);
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int j = 0; j < GROUP; j++) begin
+          for (int s = 0; s < SLICES; s++) begin
+            send(inline_request(s * QUEUES_PER_SLICE + first + j, j % 2 == parity ? random.range(1, 32) : random.range(33, 64)));
+          end
+        end
+      end
+      wait_until_sent(3000);
+      wait_cycles(50);
+      egress_slice_log.delete();
+      egress_queue_log.delete();
+      log_egress = 1'b1;
+      egress_ready_percent = 40;
+      egress_hold = 1'b0;
+      wait_drained(3000);
+      log_egress = 1'b0;
+      egress_ready_percent = 100;
+
+      // Count the turns of each QUANTUM 1 queue before the last packet of a default queue
+      for (int s = 0; s < SLICES; s++) begin
+        turns[s].delete();
+      end
+      foreach (egress_queue_log[i]) begin
+        if (egress_queue_log[i] % QUEUES_PER_SLICE != plug) begin
+          turns[egress_slice_log[i]].push_back(egress_queue_log[i] % QUEUES_PER_SLICE);
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        last_default = -1;
+        order = "";
+        foreach (turns[s][i]) begin
+          order = {order, $sformatf(" %0d", turns[s][i])};
+          if (turns[s][i] % 2 != parity) begin
+            last_default = i;
+          end
+        end
+        counted = '{0, 0, 0, 0};
+        for (int i = 0; i < last_default; i++) begin
+          if (turns[s][i] % 2 == parity) begin
+            counted[turns[s][i] - first]++;
+          end
+        end
+        foreach (counted[j]) begin
+          if (counted[j] > limit) begin
+            fail($sformatf("queue %0d of slice %0d with QUANTUM 1 took %0d turns before the default queues were done:%s",
+                           first + j, s, counted[j], order));
+          end
+        end
+      end
+    end
+  end
+  $display("config: every queue took turns with QUANTUM 1 against queues of the default quantum");
+endtask
+
+// A WR that waits only on its queue's deficit
+// The first WR's 128 beats leave its odd queue, which keeps QUANTUM 1, 128 beats in debt, so the second WR waits
+// for about 128 refills after the first has left. The slice then holds nothing but that WR, and its clock must
+// run for it.
+task automatic test_deficit_wait();
+  WorkRequest second;
+  longint start;
+  for (int s = 0; s < SLICES; s++) begin
+    start = cycle;
+    send(generator.gathered_total(s * QUEUES_PER_SLICE + 2 * random.below(QUEUES_PER_SLICE / 2) + 1, 0, MAX_PACKET_BYTES));
+    second = inline_request(work_queue[work_queue.size() - 1].global_queue, random.range(1, 32));
+    send(second);
+    wait_drained(3000);
+    $display("config: slice %0d sent a WR that waited on its deficit %0d cycles after the WR before it was sent", s,
+             second.first_valid_cycle - start);
+  end
 endtask
 
 // Every queue alone, with more packets than one turn allows
@@ -872,7 +1056,92 @@ task automatic test_staging();
   ring_check(1, 'h04A);
   ring_check(1, 'h04B);
   $display("staging: queues of slice 0 with staging limits 1, 6 and 17 drained");
+  for (int s = 0; s < SLICES; s++) begin
+    test_write_buffer(s);
+  end
   end_checks();
+endtask
+
+function automatic bit all_reads_issued(WorkRequest request);
+  foreach (request.entries[i]) begin
+    if (request.entries[i].issued < request.entries[i].length) begin
+      return 1'b0;
+    end
+  end
+  return 1'b1;
+endfunction
+
+// Have the host answer a WR's reads after every other ready read
+function automatic void keep_for_last(WorkRequest request);
+  HostRead waiting [$];
+  foreach (due_reads[due]) begin
+    waiting = due_reads[due];
+    foreach (waiting[i]) begin
+      waiting[i].kept_for_last = waiting[i].entry != null && waiting[i].entry.owner == request;
+    end
+  end
+  foreach (ready_reads[i]) begin
+    ready_reads[i].kept_for_last = ready_reads[i].entry != null && ready_reads[i].entry.owner == request;
+  end
+endfunction
+
+// Completion beats at one a cycle, mostly into one bank, while the sequencer streams a long packet
+// The packet's rows are read from the two banks in turn. Every short WR has one entry in the first rows of its
+// slot: a one-beat read into row 0, or a two-beat read into rows 0 and 1 whose last beat must wait for its first.
+// All first beats land in even rows and are sent first, so the write buffer fills towards its limit while last
+// beats of the same WRs arrive. The long WR's data is complete and the short WRs' reads are all issued before
+// egress and completions are released in the same cycle. The completions then last for more than half the
+// packet, so the packet may have gaps. The host keeps one two-beat read for last, so that the stream ends with a
+// last beat whose first beat is still in a full buffer.
+task automatic test_write_buffer(int slice);
+  localparam int SHORT_WRS = WR_SLOTS - 1;
+  int lengths [4];
+  int low;
+  int high;
+  longint start;
+  WorkRequest streamed;
+  WorkRequest shorts [$];
+  low = latency_low;
+  high = latency_high;
+  latency_low = 20;
+  latency_high = 40;
+  egress_hold = 1'b1;
+  streamed = generator.gathered_total(slice * QUEUES_PER_SLICE, 0, MAX_PACKET_BYTES / 2);
+  send(streamed);
+  wait_until_sent(500);
+  start = cycle;
+  while ((!all_reads_issued(streamed) || streamed.open_reads > 0) && cycle - start < 3000) begin
+    @(posedge core_clk);
+  end
+
+  // Queue the short WRs with their completions held
+  completion_percent = 0;
+  for (int i = 0; i < SHORT_WRS; i++) begin
+    lengths = '{0, 0, 0, 0};
+    lengths[0] = i % 2 == 0 ? random.range(1, 32) : random.range(33, 64);
+    shorts.push_back(gather_request(slice * QUEUES_PER_SLICE + 1 + i, 0, 1, lengths));
+    send(shorts[i]);
+  end
+  wait_until_sent(1000);
+  start = cycle;
+  foreach (shorts[i]) begin
+    while (!all_reads_issued(shorts[i]) && cycle - start < 3000) begin
+      @(posedge core_clk);
+    end
+  end
+  if (!all_reads_issued(streamed) || !all_reads_issued(shorts[SHORT_WRS - 1])) begin
+    fail($sformatf("reads of slice %0d not all issued before the write buffer case", slice));
+  end
+  keep_for_last(shorts[SHORT_WRS - 2]);
+
+  // Release both at once
+  egress_hold = 1'b0;
+  completion_percent = 100;
+  wait_drained(5000);
+  latency_low = low;
+  latency_high = high;
+  $display("staging: slice %0d streamed 2,048 bytes while the beats of %0d short WRs filled its write buffer", slice,
+           SHORT_WRS);
 endtask
 
 // Short gather pieces, one-beat reads and interleaved completions
@@ -910,8 +1179,13 @@ task automatic test_merge();
   wait_cycles(core_reset_end + CPL_DRAIN_CYCLES + 100 - cycle);
 
   // Fill every WR slot of slice 0 with gathered WRs as the drain window ends
+  // Assign each length alone, because the simulator turns the later calls of the random source in an assignment
+  // pattern into zeros, which makes the WR malformed.
   for (int i = 0; i < WR_SLOTS; i++) begin
-    lengths = '{random.range(1, 64), random.range(1, 64), random.range(1, 64), random.range(100, 400)};
+    lengths[0] = random.range(1, 64);
+    lengths[1] = random.range(1, 64);
+    lengths[2] = random.range(1, 64);
+    lengths[3] = random.range(100, 400);
     send(gather_request(random.below(QUEUES_PER_SLICE), 0, 4, lengths));
   end
   wait_drained(20000);
@@ -992,17 +1266,25 @@ task automatic test_backpressure();
   completion_percent = 100;
 
   // Hold read requests while two gathered WRs arrive on every queue
-  read_ready_percent = 0;
-  for (int q = 0; q < QUEUES; q++) begin
+  // Half the queues of every slice at a time fill its WR slots, so that each queue lists two WRs awaiting
+  // their reads when the port opens, and the second becomes the head once the first has issued its reads.
+  for (int half = 0; half < 2; half++) begin
+    read_ready_percent = 0;
     for (int i = 0; i < 2; i++) begin
-      lengths = '{random.range(1, 300), random.range(1, 300), 0, 0};
-      send(gather_request(q, 0, 2, lengths));
+      for (int q = half * QUEUES_PER_SLICE / 2; q < (half + 1) * QUEUES_PER_SLICE / 2; q++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          lengths = '{0, 0, 0, 0};
+          lengths[0] = random.range(1, 300);
+          lengths[1] = random.range(1, 300);
+          send(gather_request(s * QUEUES_PER_SLICE + q, 0, 2, lengths));
+        end
+      end
     end
+    wait_cycles(500);
+    read_ready_percent = 100;
+    wait_drained(20000);
   end
-  wait_cycles(1000);
-  read_ready_percent = 100;
-  wait_drained(20000);
-  $display("backpressure: read port held for 1,000 cycles under two gathered WRs a queue");
+  $display("backpressure: read port held twice for 500 cycles under two gathered WRs on each queue");
 
   // Hold egress far beyond the clock gate's hold time, with reads answered during the hold
   egress_hold = 1'b1;

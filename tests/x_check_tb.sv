@@ -81,6 +81,8 @@ module x_check_tb;
   int unknowns = 0;
   int packets_out = 0;
   logic checking = 1'b0;
+  logic released = 1'b0;
+  string inject = "";
 
   // Report an unknown output
   function automatic void unknown(string what);
@@ -89,13 +91,20 @@ module x_check_tb;
   endfunction
 
   // Check the core outputs each cycle
+  // A planted fault (+inject=unknown) makes egress_tvalid read as unknown in one cycle after the resets rose.
   always @(posedge core_clk) begin
+    logic [3:0] control;
     if (checking) begin
       core_checks++;
-      if ($isunknown(work_tready)) unknown("work_tready");
-      if ($isunknown(read_valid)) unknown("read_valid");
-      if ($isunknown(cpl_credit)) unknown("cpl_credit");
-      if ($isunknown(egress_tvalid)) unknown("egress_tvalid");
+      control = {work_tready, read_valid, cpl_credit, egress_tvalid};
+      if (inject == "unknown" && released && core_checks == 120) begin
+        $display("INJECT unknown at %0t", $time);
+        control[0] = 1'bx;
+      end
+      if ($isunknown(control[3])) unknown("work_tready");
+      if ($isunknown(control[2])) unknown("read_valid");
+      if ($isunknown(control[1])) unknown("cpl_credit");
+      if ($isunknown(control[0])) unknown("egress_tvalid");
       if ($isunknown(scan_out)) unknown("scan_out");
       if (read_valid === 1'b1 && $isunknown({read_addr, read_len, read_tag})) unknown("read request fields");
       if (egress_tvalid === 1'b1 && $isunknown({egress_tdata, egress_tkeep, egress_tlast, egress_tuser})) unknown("egress fields");
@@ -146,7 +155,9 @@ module x_check_tb;
   initial begin
     string reset_kind;
     if (!$value$plusargs("reset=%s", reset_kind)) reset_kind = "both";
-    $display("x check: reset %s, %0d packets, %0d cycles", reset_kind, PACKETS, RUN_CYCLES);
+    void'($value$plusargs("inject=%s", inject));
+    $display("x check: reset %s, %0d packets, %0d cycles%s", reset_kind, PACKETS, RUN_CYCLES,
+             inject != "" ? {", planted fault ", inject} : "");
 
     // Hold both resets, or release neither in the fault case
     if (reset_kind == "none") begin
@@ -164,6 +175,7 @@ module x_check_tb;
     if (reset_kind != "none") begin
       ring_rst_n <= 1'b1;
     end
+    released = 1'b1;
     $display("x check: resets released");
 
     // Send inline packets to every slice
