@@ -25,6 +25,74 @@ report_stage global_route_first
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+
+# Bring a distant input cell back to its pin
+# A port net may not be buffered, so where repair has left an input's only cell far along a long port net, that net
+# breaks the slew limit with the driver that the port budgets assume. Such a cell moves to the rows nearest its pin.
+# The kit's cells allow 320 ps of slew; a cell past 80% of it moves.
+set port_slew_limit 256
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set rows [lmap row [$block getRows] { $row getBBox }]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+  if {$slew <= $port_slew_limit} {
+    continue
+  }
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best {}
+  foreach row $rows {
+    set x [expr {min(max($pin_x, [$row xMin]), [$row xMax] - [[$inst getMaster] getWidth])}]
+    set y [$row yMin]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+  }
+  puts [format "port cell: %s at %.0f ps of slew moves next to %s" [$inst getName] $slew [$bterm getName]]
+  $inst setLocation [lindex $best 1] [lindex $best 2]
+}
+
+# Strengthen the drivers of loads near the slew limit
+# Repair after the tree does not revisit slew, and extracted wires read up to 5% slower than this estimate. A driver
+# whose load sees more than 288 ps, 90% of the kit's limit, takes the next drive strength of its own cell. Flops are
+# barred from repair, so their masters are replaced here directly.
+estimate_parasitics -global_routing
+set_max_transition 288 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set drivers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
+  set net [get_nets -of_objects [get_pins -quiet $pin]]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+foreach name [dict keys $drivers] {
+  set master [get_property [get_cells $name] ref_name]
+  if {![regexp {^(.*x)(\d+)(_ASAP7_75t_[RL])$} $master -> stem drive flavor]} {
+    continue
+  }
+  foreach stronger [list [expr {$drive + 1}] [expr {$drive * 2}]] {
+    if {[get_lib_cells -quiet */$stem$stronger$flavor] ne ""} {
+      puts "slew: $name from $master to $stem$stronger$flavor"
+      replace_cell [get_cells $name] [get_lib_cells */$stem$stronger$flavor]
+      break
+    }
+  }
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
