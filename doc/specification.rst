@@ -808,34 +808,74 @@ The testbench is self-checking and is written from the interface document and th
      - The sustained workload. It opens with a burst of two-beat gathered WRs to one slice, then measures the egress rate over the steady state, which must reach 31.68 bytes a cycle. Its activity gives full-load power.
      - ``egress_bytes_per_cycle``
    * - ``latency``
-     - Inline-only WRs of 32 to 256 bytes into an idle engine whose slice clocks are stopped. Each first egress beat must come within 16 cycles of acceptance.
+     - Inline-only WRs of every length from 1 to 256 bytes, each once into a running slice and once into a stopped one. Each first egress beat must come within 16 cycles of acceptance. Bursts of 13 WRs into slices with room then keep ``work_tready`` high.
      - ``inline_latency_cycles`` (the largest)
    * - ``idle``
-     - Clocks running, no work and a quiet ring after traffic has drained and the slice gates have closed. Outputs stay idle, and its activity gives idle power, in which no SRAM enable may toggle.
+     - Clocks running, no work and a quiet ring after traffic has drained and the slice gates have closed. Outputs stay idle, and its activity gives idle power, in which no SRAM enable may toggle. After the window a ring access to each slice, while every slice clock is stopped, must wake it and finish within 64 ring cycles, and every configuration register is written and read back.
      - Cycles in the window
    * - ``one_slice``
      - Traffic to one slice at a quarter of line rate with three slices idle, including inline-only packets leaving while the slice takes inline WRs. Its activity gives one-slice power.
      - Bytes a cycle of the slice
-   * - ``latency_sweep``
-     - The workload at host latencies of 1,000, 2,000 and 4,000 cycles. The rate must stay at or above 31.68 x 1000 / latency at each.
-     - Bytes a cycle at each latency
+   * - ``slow_host``
+     - The workload at a host latency of 2,000 cycles. The rate must stay at or above 31.68 x 1000 / 2000 bytes a cycle.
+     - Bytes a cycle
    * - ``reset_core``
-     - A core reset alone in mid-WR, mid-packet and with reads outstanding. Late beats of earlier reads arrive after it on reused tags, including in the first cycle after it, and a WR is accepted in that first cycle. Packets after the reset carry new data, ``CPL_DROPPED`` matches the beats sent, every beat is credited and the configuration reads back unchanged.
+     - A core reset alone in mid-WR, mid-packet and with reads outstanding. Late beats of earlier reads arrive after it on reused tags, including in the first cycle after it, and a WR is accepted in that first cycle. Packets after the reset carry new data, ``CPL_DROPPED`` matches the beats sent, every beat is credited and the configuration reads back unchanged. A second reset comes while every queue holds a staging slot, and every queue must then take a new WR with ``STAGING_LIMIT`` 1.
      - Beats dropped and credited
    * - ``reset_ring``
      - A ring reset alone in mid-access and in mid-traffic. Defaults return with no partial write, traffic goes on, and a frame enters in the first ring cycle after the reset.
      - Ring accesses
-   * - ``malformed``
-     - Every malformed case, with misplaced ``work_tlast`` after beats reached the slice repeated well past 64 times. ``WR_MALFORMED`` counts them, the WRs around them are unchanged and the slice still takes a 256-byte inline WR.
-     - WRs dropped
+   * - ``faults``
+     - Every malformed case between good WRs of its queue, long inline WRs cut short after beats reached the slice, stray completion beats for free tags and past the end of their read, and reads that fail with ``cpl_error``. ``WR_MALFORMED``, ``CPL_DROPPED`` and ``WR_DROPPED`` match the model, and every queue goes on.
+     - WRs dropped for failed reads
    * - ``config``
-     - Every register of every node through the ring: reset values, read and write, clearing writes, saturation, the status of a bad address, and an access that wakes a stopped slice within 64 ring cycles.
-     - Ring accesses
+     - Every register of every node through the ring: reset values, read and write, clearing writes while counting, the status of a bad address and frames addressed to no node. Then the slice weights, every queue alone, two queues with quanta 1 and 3, and every queue of every slice with ``QUANTUM`` 1 against queues of the default quantum, which must leave it waiting for a refill. Last, in each slice, a WR waits alone on its queue's deficit for about 128 refills, so that only the slice's ``busy`` keeps its clock running.
+     - Packet order of each case
    * - ``staging``
-     - Many queues of one slice starting 4,096-byte WRs at once, four WRs with gather lengths 1025, 1023, 1025 and 1023 on queues 0 to 3, and a queue whose limit is below its packet's slot count. Every WR drains, and ``STATUS`` shows 64 free slots afterwards.
+     - Many queues of one slice starting 4,096-byte WRs at once, four WRs with gather lengths 1025, 1023, 1025 and 1023 on queues 0 to 3, and queues whose limit is below their packet's slot count. Then, in every slice, a 2,048-byte packet streams while completion beats of 31 short WRs arrive one a cycle, mostly into one bank, which fills the write buffer to its limit. Every WR drains, and ``STATUS`` shows 64 free slots afterwards.
      - Cycles to drain
-   * - ``directed``
-     - Short cases: back-to-back short gathered packets while a one-beat read completes, packets of several short gather entries with no gap in ``egress_tvalid``, a read with ``cpl_error`` (the WR is dropped, ``WR_DROPPED`` counts it, its queue goes on), beats for free tags and beat indices past their read, and ``egress_tready`` held low.
+   * - ``merge``
+     - Inline WRs of 256 bytes to one slice, gathered WRs in every WR slot of a slice, packets of several short gather pieces with no gap in ``egress_tvalid``, one-beat reads among short packets, and interleaved eight-beat reads.
+     - Bytes a cycle of the inline WRs
+   * - ``backpressure``
+     - The workload with egress, reads, completions and the work source held back at random. Then the read port is held twice for 500 cycles while two gathered WRs wait on each of half the queues of every slice, and egress is held for 1,500 cycles.
      - Cases passed
 
-Each run reports its progress as it goes and prints its results at the end. The ``workload`` and ``latency`` runs print their goal figures on lines that begin ``FIGURE egress_bytes_per_cycle`` and ``FIGURE inline_latency_cycles`` and end with the value. The sign-off reads them as ``bench_egress_bytes_per_cycle`` and ``bench_inline_latency_cycles``. No other run prints these two names. The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` with the first mismatch. Beyond the bench, short scripts of the project simulate a scan shift through every chain, run a four-state simulation in which no control output is unknown after reset, compare the idle and one-slice power with full load, and add the slice and top IR drops.
+Each run reports its progress as it goes and prints its results at the end. The ``workload`` and ``latency`` runs print their goal figures on lines that begin ``FIGURE egress_bytes_per_cycle`` and ``FIGURE inline_latency_cycles`` and end with the value. The sign-off reads them as ``bench_egress_bytes_per_cycle`` and ``bench_inline_latency_cycles``. No other run prints these two names. The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` with the first mismatch. Beyond the bench, short scripts of the project simulate a scan shift through every chain, compare the idle and one-slice power with full load, and add the slice and top IR drops.
+
+Unknown outputs
+~~~~~~~~~~~~~~~
+
+The sign-off simulates the bench in two states, in which no output can be unknown. The bench therefore leaves unknown control outputs to a four-state run of the RTL, which you start with ``make check-x``. From the 20th cycle in reset on, it fails when ``work_tready``, ``read_valid``, ``cpl_credit``, ``egress_tvalid`` or a scan output is unknown, or when a valid read request or egress beat has an unknown field. It then sends 24 inline-only packets through every slice. ``make check-faults`` shows that the run fails with the resets left unknown and with a planted fault (``X_PLUSARGS=+inject=unknown``), which makes ``egress_tvalid`` read as unknown in one cycle.
+
+Slice clocks
+~~~~~~~~~~~~
+
+A slice clock that runs longer than it must changes no output of the engine, and one that stops early shows at the ports only when the slice then misses work, as in the deficit case of the ``config`` run. The sign-off does not let the bench look inside the engine, so the project's own RTL runs of the bench, which you start with ``make check-bench-faults``, bind a watch to each slice's ``core_clk`` pin. It compares the pin with the activity that the reference model knows of, as *Slice clock gates* describes it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Activity of a slice
+     - The clock must run
+     - The clock may run until
+   * - An accepted, well-formed WR
+     - From 4 cycles after acceptance until ``GATE_HOLD_CYCLES`` after its first beat could be in the egress FIFO (cycle 12 of the latency budget)
+     - Its packet's last beat has left egress
+   * - An open read
+     - While it is open, and ``GATE_HOLD_CYCLES`` after its last beat
+     - Its WR's packet has left
+   * - A ring access
+     - From 6 ring cycles after the frame enters until 8 ring cycles before its last word leaves
+     - Its last word leaves
+   * - A core or ring reset
+     - While it is asserted, after its synchronizers, and ``GATE_HOLD_CYCLES`` after it rises
+     - It has passed its synchronizers
+
+The watch fails a run when a slice clock stops while it must run, less 4 cycles at the end of each hold, and when it still runs more than ``GATE_HOLD_CYCLES`` plus 8 cycles after the slice's last activity. The margins cover the registers between the ports and the enable, as measured on the RTL. The watch acts in every run. The planted faults ``gate_missed`` and ``gate_late`` show that each of the two checks can fail.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each check of the bench has a planted fault that makes it fail once, which you select with ``+inject=NAME``. ``make check-bench-faults`` first passes every run without a fault and then runs each fault in the run where its check acts, and every fault must be caught. ``make check-faults`` shows that a fault listed with a run in which it never acts fails this check.

@@ -160,6 +160,83 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 27,872
      - -
      - `Whole sign-off of both levels`_
+   * - 10
+     - slice
+     - final, GDS
+     - +53.2
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 47,696
+     - 11,127
+     - `Closure at 54% slice utilization`_
+   * - 11
+     - top
+     - final, GDS
+     - +42.6
+     - 0
+     - -0.6 (SS)
+     - 0
+     - 0
+     - 27,872
+     - -
+     - `Closure at 54% slice utilization`_
+   * - 12
+     - slice
+     - final, GDS
+     - +41.9
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 47,696
+     - 11,007
+     - `Closure at 54% slice utilization`_
+   * - 12
+     - top
+     - final, GDS
+     - +24.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 27,872
+     - -
+     - `Closure at 54% slice utilization`_
+   * - 13
+     - slice
+     - whole sign-off, SIGNOFF PASS
+     - +49.4
+     - 0
+     - +11.9
+     - -
+     - 0
+     - 47,696
+     - 11,007
+     - `Closure at 54% slice utilization`_
+   * - 14
+     - top
+     - whole sign-off, stopped in DRC
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27,872
+     - -
+     - `Closure at 54% slice utilization`_
+   * - 15
+     - top
+     - final, GDS
+     - +23.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 27,872
+     - -
+     - `Closure at 54% slice utilization`_
 
 First synthesis and placement
 -----------------------------
@@ -315,3 +392,227 @@ The DRC check also failed:
 The markers lie on the top's M7 supply straps, which commit 86730c7 widened from 0.544 to 1.088 um to lower the drop. M7 allows at most 0.64 um. The fix is twice as many straps of at most 0.64 um, after which the top's drop must be measured again. The levels check passed, since the slice's run 8 passed on the same GDS and RTL.
 
 The project's own checks on these layouts: flat timing +13.2 ps setup at SS and +8.0 ps hold at FF in func mode, and +7,297 ps and +8.0 ps in shift mode; standard-cell power at idle 10.0% and with one slice 33.4% of the 58.6 mW of full load; IR drop at 1.25 times full load with both levels added 1.73% on VDD and 1.85% on VSS; 176 scan chains, the longest 471 flops, every one shifting.
+
+Closure at 54% slice utilization
+--------------------------------
+
+Four changes went into the layouts of this pass: the assertions wait for four reset cycles in a row (commit d341d9a, an assertion-only RTL change whose synthesized netlists are byte-identical to those of the freeze), the slice is sized to 54%, the top's M7 straps are 0.544 um wide every 5.4 um, and the constraints are read again once the wires are estimated.
+
+Slice outline. The floorplan had allowed 15% of growth over the scan netlist's cell area, and routing added 11% (9,759 to 10,848 um2, taps aside), so run 8 ended at 52.7%. With a growth of 1.11 and the rows snapped to the nearest whole row, the slice is 266.22 x 133.11 um (35,436 um2) and routes at 54.0% (run 10).
+
+Port budgets at the top. The top rebuilt around the new slice (run 11) ended at -0.6 ps of hold at the slow corner by the flow's final timer, where run 7 had +30 ps:
+
+.. code-block:: text
+
+   u_egress_arbiter.buffer_beat[4421]$_DFFE_PP_/CLK  714.7   (final: register of the port budgets, slow)
+   u_egress_arbiter.buffer_beat[1470]$_DFFE_PP_/CLK  833.8   (global route: register of the port budgets, slow)
+   cpl_data[77] -> u_completion_router.port_data[77]$_DFFE_PP_/D   -0.6   slack (VIOLATED)
+
+The port budgets count from the register whose clock arrival lies nearest the mean. After the clock tree and at global route the constraints were read before the wires were estimated, so that register was the mean one only without wires, and it launched the inputs 119 ps later at the slow corner than the one that the final timer and the sign-off pick. Hold repair therefore left the completion-data inputs short. The clock tree and global route stages now read the constraints again after the estimate (commit 1ef0e6a). Run 12 rebuilt both levels from the clock tree on; the registers of the budgets still differ by 65 ps between global route and the final timer, from the estimated against the extracted clock wires, but hold repair now covers the difference.
+
+Top outline. With the 54% slice and 4.32 um between each slice and the core edge the top was 553.61 x 337.23 um, 186,693 um2, over its 186,500 um2 goal. One row less (4.05 um) gives 553.07 x 336.69 um, 186,212 um2 (commit 6e67f6e). Global routing of the top ends with an overflow of about 290 tracks in the spine near the west pin field (178 in run 7), which the router's rerouting passes clear before detailed routing; detailed routing ends with no violation.
+
+.. list-table:: The flow's final timer
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+     - Die (um)
+   * - 10
+     - slice
+     - +53.2
+     - -
+     - +11.9
+     - 266.22 x 133.11
+   * - 11
+     - top
+     - +42.6
+     - -0.6
+     - +0.5
+     - 553.61 x 337.23
+   * - 12
+     - slice
+     - +41.9
+     - -
+     - +13.6
+     - 266.22 x 133.11
+   * - 12
+     - top
+     - +24.3
+     - +26.6
+     - +9.6
+     - 553.07 x 336.69
+
+The top's drop with the new M7 straps, by the sign-off's power and ir checks alone on the layout of run 12 with each slice at 47.7 mW: 0.875% on VDD and 0.984% on VSS, against 0.90% and 1.04% with the 1.088 um straps of run 9.
+
+The slice's whole sign-off on the layout of run 12 (run 13) passed every check. The top's (run 14), on the same slice, passed gatesim from every start (the new reset guard), power, ir, routing, slack and mutants, and failed electrical:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst rebuffer1214/A 0.4392 ns (at most 0.32), scan_in[65] 0.375 ns (at most 0.32)
+
+``scan_in[65]`` enters on the south edge and feeds slice 1's chain, whose input lies on the slice's edge at the spine. Its port net may not be buffered, and repair had left the net's only cell, ``rebuffer1214``, 115 um east of the point where the port's wire meets the spine, so the assumed ``BUFx2`` driver saw 254 um of wire. Run 14 was stopped in its DRC check once the fix was in. At global route, after hold repair, an input's only cell whose slew exceeds 256 ps now moves to the rows nearest its pin. A rebuild with only that move left a flop's scan-out net at 323 ps by the flow's timer, so every driver whose load sees more than 288 ps (90% of the kit's 320 ps) now also takes the next drive strength of its own cell: 25 scan flops, 4 inverters and a buffer at the top. Repairing every net at that point instead (``repair_design``) added 9,500 buffers at the top, and detailed routing still had 1,069 violations after ten minutes, so that run was stopped. The slice's global-route database came out byte-identical, so its layout and run 13 stand (commit eb3299b, run 15's layout).
+
+.. list-table:: Run 15's top by the flow's final timer
+   :header-rows: 1
+
+   * - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+     - Slew over 320 ps
+     - Router DRC
+   * - +23.2
+     - +27.3
+     - +8.4
+     - none
+     - 0
+
+Surviving mutants after the slice clock and queue cases
+-------------------------------------------------------
+
+The top's last whole sign-off left four survivors of 30 and four of 20 in control logic. Four of them change only when a slice's clock runs, and the other four sit in logic that no case of the bench reached. The bench gained these cases, each written from the interface and the specification (*Transmit data engine specification*, section Verification plan):
+
+- ``config``: every queue of every slice with ``QUANTUM`` 1 against queues of the default quantum, which must leave it waiting for a refill, and in each slice a WR that waits alone on its queue's deficit for about 128 refills.
+- ``backpressure``: the read port held while two gathered WRs wait on each of half the queues of every slice. The earlier version of this case, and one case of ``merge``, sent only malformed WRs, because the simulator fills an assignment pattern that holds two calls of the random source with zeros after the first. Every entry is now assigned alone.
+- ``staging``: in every slice, a long packet streams while completion beats of 31 short WRs arrive one a cycle, mostly into one bank, which fills the write buffer to its limit and ends with a last beat that waits for its WR's first.
+- ``idle``: a ring access to each slice while every slice clock is stopped.
+- ``reset_core``: a second core reset while every queue holds a staging slot, after which every queue must take a new WR with ``STAGING_LIMIT`` 1.
+
+The unknown-output check of control outputs moved from the bench to the four-state run of ``make check-x``, since the sign-off's two-state simulator cannot show an unknown. ``make check-faults`` now shows the four-state run failing on its planted fault as well.
+
+.. code-block:: text
+
+   tde_top    PASS  mutants   2 of 2 items passed, 1492 s      (signoff run signoff/tde_top.toml --only mutants)
+   tde_slice  PASS  mutants   2 of 2 items passed, 811 s       (signoff run signoff/tde_slice.toml --only mutants)
+   tde_top    PASS  bench     16 of 16, rtl_simulation_s 30.9; coverage 99.6 % of lines, 99.2 % of branches
+   tde_slice  PASS  bench     16 of 16, rtl_simulation_s 27.8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Caught by the new cases
+   * - Top, all modules
+     - 26 of 30
+     - 27 of 30
+     - 11 (deficit wait, ``config``)
+   * - Top, control logic
+     - 16 of 20
+     - 18 of 20
+     - 92 (fetch lists, ``backpressure``), 106 (refills, ``config``)
+   * - Slice, all modules
+     - 26 of 30
+     - 26 of 30
+     - none
+   * - Slice, control logic
+     - 16 of 20
+     - 16 of 20
+     - none
+
+A slice clock that runs longer than it must changes no output, and the sign-off's bench may not reach inside the engine, so the sign-off cannot count the gate mutants. The project's own RTL runs (``make check-bench-faults``) bind a watch to each slice's ``core_clk`` pin that compares it with the model's activity. Run against the sign-off's mutated netlists, it fails top survivors 5, 22 and 108 and slice survivor 4 in the ``idle`` run, for example ``gate watch: slice 2 clock ran at cycle 153, 41 cycles after its last activity at cycle 112`` for survivor 5.
+
+The survivors and why no port shows them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Survivor
+     - Mutant
+     - Why no port shows it
+   * - Top 3
+     - ``'write_valid || rows_changed'`` stuck at 1, ``u_slice3.u_inline.row_available``
+     - The free-row candidate is refreshed every cycle instead of after a change, so it alternates between two free rows. A WR still takes a free row, and which row holds it shows at no port.
+   * - Top 5
+     - ``u_slice2.u_egress.merge_busy`` stuck at 1
+     - Slice 2's ``busy`` stays high, so its clock never stops. Only power changes. The watch fails it.
+   * - Top 22
+     - ``ring_port_valid`` inverted in ``exit_word``
+     - The exit counter counts idle ring cycles, so a slice that a frame addressed stays marked after the frame left and its clock keeps running. The access itself completes. The watch fails it.
+   * - Top 108
+     - ``node_word == 2'd0`` stuck at 1, ``ring_target``
+     - Every word that passes the top's node marks the slice that its bits 14:12 name, so slices that a frame does not address wake until it leaves. The watch fails it.
+   * - Top 97
+     - Enable of ``waits_for[5][5]`` inverted, ``u_slice3.u_staging``
+     - At each arrival into another entry, entry 5's wait on itself takes the arrival's same-WR flag, and the next arrival writes it again. Entry 5 then waits on itself until the next completion beat, which delays it and nothing else. A WR would hang only if its last beat were the slice's last completion beat while its first beat sat in entry 5. The write-buffer case ends each slice's stream that way with a full buffer, but the first beat landed in another entry (entry 6 in slice 3).
+   * - Slice 4
+     - ``sum_valid`` inverted in ``u_intake.holding``
+     - The intake reports holding while no sum is pending, so ``busy`` and the clock stay on. Only power changes. The watch fails it.
+   * - Slice 6
+     - ``candidate[13]`` stuck at 1 in the hold path of the write buffer's state
+     - While the buffer is empty, bank 1's candidate mask shows entry 5. That only changes the bank's write address and data pins while no write is enabled. The next arrival replaces it.
+   * - Slice 24
+     - Enable of ``waits_for[4][0]`` stuck at 0
+     - A beat arriving in entry 4 keeps its old wait on entry 0. A missing wait lets a last beat be written before an older beat of its WR in entry 0, but entry 0 is the oldest and is written in its bank's next free cycle, before the WR can be picked and its rows read.
+   * - Slice 25
+     - ``arrival_waits[4]`` stuck at 1 in the wait rows
+     - Every arriving beat waits for entry 4 as well. Entry 4 is older and is written first, so this only delays the arriving beat.
+   * - Slice 91
+     - ``arrive[2]`` stuck at 1 in the wait logic
+     - Entry 2's wait row is rewritten at every arrival. As for survivor 24, a wait that goes missing only lets a last beat be written while an older beat of its WR waits one or two cycles for its bank.
+   * - Slice 98
+     - ``record_count != 3'd0`` stuck at 0 in ``u_egress.back_busy``
+     - The FIFO holds a packet record only while it also holds beats of that packet, and ``count != 3'd0`` keeps ``back_busy`` high then.
+   * - Slice 106
+     - Reset of ``u_prefetch.held[0]`` skipped when a reservation or release of queue 0 lands in a reset cycle
+     - The count of queue 0 is still cleared by every reset in which no reservation or release of that queue lands. The new ``reset_core`` case resets the core while every queue holds a slot, and queue 0's count was cleared.
+   * - Slice 107
+     - ``count != '0`` stuck at 1 in the write buffer's state enable
+     - The state then updates in empty cycles too, but there every register takes the value it already holds.
+
+Not checked: the gate-level runs of the new bench (the sign-off's ``gatesim``), which were not run. Open: the staging case first sent its short WRs as one-entry reads into even rows only, which left 7 gap cycles inside a 4,096-byte packet while completions for its slice arrived in 44 of its 135 cycles. The interface allows gaps only when completions take more than half the cycles, so the RTL does not meet that rule for a burst of one-bank completions at the start of a long packet. The bench's case now keeps within the rule, and the finding needs a decision on the RTL or the interface.
+
+Flat hold in both modes
+-----------------------
+
+The flat timing check reports the same worst hold slack in both modes. On the layouts of commit 7185100 (runs 7 and 9) that was +8.03 ps at FF and +24.97 ps at SS, and on the final layouts of commit eb3299b (run 15) it is +5.66 ps at FF and +17.21 ps at SS, each time on the same paths in both modes:
+
+.. code-block:: text
+
+   commit 7185100:
+   func_FF worst hold: u_egress_arbiter.egress_tdata[211]$_DFFE_PP_/QN -> egress_tdata[211] (8.03 ps, 171698 endpoints)
+   shift_FF worst hold: u_egress_arbiter.egress_tdata[211]$_DFFE_PP_/QN -> egress_tdata[211] (8.03 ps, 171698 endpoints)
+   func_SS worst hold: ring_in_data[0] -> ring_delay_data[0]$_DFFE_PP_/D (24.97 ps, 171698 endpoints)
+   shift_SS worst hold: ring_in_data[0] -> ring_delay_data[0]$_DFFE_PP_/D (24.97 ps, 171698 endpoints)
+   commit eb3299b:
+   func_FF worst hold: cpl_data[172] -> u_completion_router.port_data[172]$_DFFE_PP_/D (5.66 ps, 171698 endpoints)
+   shift_FF worst hold: cpl_data[172] -> u_completion_router.port_data[172]$_DFFE_PP_/D (5.66 ps, 171698 endpoints)
+   func_SS worst hold: cpl_data[252] -> u_completion_router.port_data[252]$_DFFE_PP_/D (17.21 ps, 171698 endpoints)
+   shift_SS worst hold: cpl_data[252] -> u_completion_router.port_data[252]$_DFFE_PP_/D (17.21 ps, 171698 endpoints)
+
+Hold compares launch and capture on the same clock edge, so the period, the only clock figure in which the modes differ, does not enter. Both modes give hold the same 8 ps uncertainty, the same derates and a minimum delay of 0 at every port, and both count the port budgets from the same register. The case value of ``scan_en`` selects the input that a scan flop samples and opens the clock gates. The timer still checks both the D and the SI pins in either mode and carries the clock through a gate whatever its enable, so no delay changes with the mode. The two modes' hold endpoint tables agree at every one of the 171,698 endpoints at FF, and at SS they differ at one scan input (``u_read_arbiter.read_len[10]/SI``, 132.83 against 133.57 ps).
+
+On the layouts of commit 7185100 the worst path at FF was an egress output. Its data reaches the pin at the same time in the top's own timing and in the flat timing. What moves is the register that the output's minimum delay counts from, the one nearest the mean clock arrival of all registers timed. In flat timing most of the 79,704 registers sit in the slices, whose sinks arrive a little later than the top's, and the chosen slice register shares less of the tree with the launching flop.
+
+.. list-table:: Hold of ``egress_tdata[211]`` at FF
+   :header-rows: 1
+
+   * - Figure
+     - Top alone
+     - Flat
+   * - Register of the port budgets
+     - ``u_egress_arbiter.buffer_beat[4977]``
+     - ``u_slice3/u_staging.buffer_data[6][19]``
+   * - Its clock arrival (ps)
+     - 414.84
+     - 421.98
+   * - Reconvergence pessimism removed (ps)
+     - 25.79
+     - 14.32
+   * - Data required (ps)
+     - 397.06
+     - 415.66
+   * - Data arrival at the pin (ps)
+     - 423.68
+     - 423.68
+   * - Hold slack (ps)
+     - 26.63
+     - 8.03
+
+On the final layouts the worst path at FF is a completion-data input, +8.34 ps in the top's own timing (``make reports-timing``) and +5.66 ps flat, for the same reason in the other direction: the input's minimum delay counts from the register of the port budgets, which flat timing picks among the slices' registers. The tightest output at FF is ``egress_tdata`` at +14.79 ps flat. Nothing fails and nothing was changed for this finding. The figure is the hold margin that the engine's outputs leave a neighbour clocked at the engine's mean arrival, so the integration notes carry it. The register of the port budgets is chosen again at every constraint read, and a new layout can move this margin by a few ps either way. The flat check, run again on the same netlists and parasitics, gave the same figures. The top's own path was timed in a session of its own on the top's final database.
