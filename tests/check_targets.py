@@ -367,9 +367,11 @@ def read_json(path):
         netlist.fail(f"cannot read {path}: {error}")
 
 
-def read_run_power(folder, run, coverage):
-    """Print the power of one traced run by level and return its standard-cell power in W, or None if poorly traced."""
-    start_ns, end_ns = read_window(os.path.join(folder, "window.log"))
+LEVELS = ("top", "u_slice0", "u_slice1", "u_slice2", "u_slice3")
+
+
+def read_traced_span(folder, run, whole):
+    """Return the span in ns that a traced run covered, once its logs show that it covered what it should."""
     try:
         bench = open(os.path.join(folder, "bench.log")).read()
     except OSError as error:
@@ -377,18 +379,34 @@ def read_run_power(folder, run, coverage):
     errors = re.findall(r"^ERROR .*", bench, flags=re.M)
     if errors:
         netlist.fail(f"{run}: the traced run reports {errors[0]}")
-    printed = (re.findall(r"^FIGURE power_from_ns ([\d.]+)", bench, flags=re.M),
-               re.findall(r"^FIGURE power_to_ns ([\d.]+)", bench, flags=re.M))
-    if not printed[0] or not printed[1] or (float(printed[0][-1]), float(printed[1][-1])) != (start_ns, end_ns):
-        netlist.fail(f"{run}: the traced run did not print the untraced run's window {start_ns:.1f} to {end_ns:.1f} ns")
     opened = re.search(r"^trace: opened at (\d+) steps", bench, flags=re.M)
     closed = re.search(r"^trace: closed at (\d+) steps", bench, flags=re.M)
     if not opened or not closed:
         netlist.fail(f"{run}: the traced run did not open and close its trace")
     traced = (int(opened.group(1)) / 1000.0, int(closed.group(1)) / 1000.0)
+    if whole:
+        if "BENCH PASS" not in bench:
+            netlist.fail(f"{run}: the whole traced run did not pass")
+        if traced[0] > 1.0:
+            netlist.fail(f"{run}: the whole run was traced from {traced[0]:.1f} ns, not from the start")
+        return traced
+    start_ns, end_ns = read_window(os.path.join(folder, "window.log"))
+    printed = (re.findall(r"^FIGURE power_from_ns ([\d.]+)", bench, flags=re.M),
+               re.findall(r"^FIGURE power_to_ns ([\d.]+)", bench, flags=re.M))
+    if not printed[0] or not printed[1] or (float(printed[0][-1]), float(printed[1][-1])) != (start_ns, end_ns):
+        netlist.fail(f"{run}: the traced run did not print the untraced run's window {start_ns:.1f} to {end_ns:.1f} ns")
     if abs(traced[0] - start_ns) > 1.0 or abs(traced[1] - end_ns) > 1.0:
         netlist.fail(f"{run}: traced {traced[0]:.1f} to {traced[1]:.1f} ns, but the run's window is "
                      f"{start_ns:.1f} to {end_ns:.1f} ns")
+    return start_ns, end_ns
+
+
+def read_run_power(folder, run, coverage, whole=False):
+    """Print the power of one traced run by level and return it in W, or None if poorly traced.
+
+    Each level maps to its standard cells, their clock network and leakage, and its SRAM macros by Liberty.
+    """
+    span = read_traced_span(folder, run, whole)
 
     # Share of pins with an activity of their own
     try:
@@ -404,51 +422,143 @@ def read_run_power(folder, run, coverage):
     pins = int(annotated.group(1)) + int(unannotated.group(1))
     percent = share(int(annotated.group(1)), pins)
 
-    # Sum every cell by level, the macros apart
-    macros = {entry["name"]: float(entry["total"]) for entry in read_json(os.path.join(folder, "macros.json"))}
+    # Sum every cell by level, the clock network and the macros apart
+    macros = {entry["name"] for entry in read_json(os.path.join(folder, "macros.json"))}
+    clock = {entry["name"] for entry in read_json(os.path.join(folder, "clock.json"))}
     cells = read_json(os.path.join(folder, "cells.json"))
     groups = read_json(os.path.join(folder, "groups.json"))
     if len(cells) != int(linked.group(1)) or len(macros) != int(linked.group(2)):
         netlist.fail(f"{run}: the reports hold {len(cells)} cells and {len(macros)} macros, the design "
                      f"{linked.group(1)} and {linked.group(2)}")
-    levels = {"top": 0.0}
+    levels = {level: {"cells": 0.0, "clock": 0.0, "clock_leakage": 0.0, "leakage": 0.0, "macros": 0.0,
+                      "macro_leakage": 0.0} for level in LEVELS}
     for entry in cells:
-        if entry["name"] in macros:
-            continue
         level = re.match(r"(u_slice\d+)/", entry["name"])
         name = level.group(1) if level else "top"
-        levels[name] = levels.get(name, 0.0) + float(entry["total"])
-    if len(levels) != 5:
-        netlist.fail(f"{run}: found levels {sorted(levels)}, expected the top and four slices")
-    total = sum(levels.values())
+        if name not in levels:
+            netlist.fail(f"{run}: {entry['name']} lies in no known level")
+        figures = levels[name]
+        if entry["name"] in macros:
+            figures["macros"] += float(entry["total"])
+            figures["macro_leakage"] += float(entry["leakage"])
+            continue
+        figures["cells"] += float(entry["total"])
+        figures["leakage"] += float(entry["leakage"])
+        if entry["name"] in clock:
+            figures["clock"] += float(entry["total"])
+            figures["clock_leakage"] += float(entry["leakage"])
+    empty = [level for level, figures in levels.items() if not figures["cells"] and not figures["macros"]]
+    if empty:
+        netlist.fail(f"{run}: no cell found in {', '.join(empty)}")
+    total = sum(figures["cells"] for figures in levels.values())
     reported = float(groups["Total"]["total"]) - float(groups["Macro"]["total"]) - float(groups["Pad"]["total"])
     if abs(total - reported) > 0.01 * max(total, reported):
         netlist.fail(f"{run}: cells add up to {total * 1e3:.3f} mW, the groups to {reported * 1e3:.3f} mW")
-    slices = " ".join(f"{levels[f'u_slice{index}'] * 1e3:.2f}" for index in range(4))
-    print(f"power: {run} window {start_ns:.1f} to {end_ns:.1f} ns, {percent:.1f}% of {pins} pins annotated, "
-          f"parasitics {parasitics.group(1)}")
-    print(f"power: {run} standard cells {total * 1e3:.3f} mW (top {levels['top'] * 1e3:.2f}, slices {slices}; "
-          f"clock network {float(groups['Clock']['total']) * 1e3:.2f}), SRAM macros {sum(macros.values()) * 1e3:.3f} mW")
+    clock_total = sum(figures["clock"] for figures in levels.values())
+    if abs(clock_total - float(groups["Clock"]["total"])) > 0.01 * max(clock_total, float(groups["Clock"]["total"])):
+        netlist.fail(f"{run}: the clock network adds up to {clock_total * 1e3:.3f} mW, its group to "
+                     f"{float(groups['Clock']['total']) * 1e3:.3f} mW")
+    slices = " ".join(f"{levels[level]['cells'] * 1e3:.2f}" for level in LEVELS[1:])
+    macro_total = sum(figures["macros"] for figures in levels.values())
+    leakage = sum(figures["leakage"] for figures in levels.values())
+    print(f"power: {run} {'whole run' if whole else 'window'} {span[0]:.1f} to {span[1]:.1f} ns, {percent:.1f}% of "
+          f"{pins} pins annotated, parasitics {parasitics.group(1)}")
+    print(f"power: {run} standard cells {total * 1e3:.3f} mW (top {levels['top']['cells'] * 1e3:.2f}, slices {slices}; "
+          f"clock network {clock_total * 1e3:.2f}, leakage {leakage * 1e3:.3f}), SRAM macros {macro_total * 1e3:.3f} mW")
     if percent < coverage:
         print(f"FAIL {run}: {percent:.1f}% of pins annotated from the trace, at least {coverage:.0f}%")
         return None
-    return total
+    return {"span": span, "whole": whole, "levels": levels}
 
 
-# Idle and one-slice standard-cell power against full load
+def standard_cells(power):
+    return sum(figures["cells"] for figures in power["levels"].values())
+
+
+def read_layouts(path):
+    """Return the checksum of each level's final DEF at the time its netlist was taken."""
+    layouts = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        netlist.fail(f"cannot read {path}: {error}")
+    for line in lines:
+        match = re.match(r"([0-9a-f]{64})\s+\S*flow_(\w+)/6_final\.def$", line)
+        if not match:
+            netlist.fail(f"{path}: cannot parse '{line}'")
+        layouts[match.group(2)] = match.group(1)
+    return layouts
+
+
+def read_signoff_power(folder, level, layouts):
+    """Return a level's full-load standard-cell power in W and the length of its activity in ns, from its sign-off."""
+    report = read_json(os.path.join(folder, "report.json"))
+    if report.get("top") != level:
+        netlist.fail(f"{level}: the sign-off run in {folder} is of {report.get('top')}")
+    check = report.get("checks", {}).get("power")
+    if check is None or "power" in report.get("not_run", []):
+        netlist.fail(f"{level}: the sign-off run in {folder} has no power check")
+    total = [item.get("text", "") for item in check.get("items", []) if item.get("name") == "total"]
+    if not total or "test=workload" not in total[0]:
+        netlist.fail(f"{level}: the sign-off's power in {folder} does not come from the workload")
+    figures = {name: figure.get("value") for name, figure in check.get("figures", {}).items()}
+    names = ("power_mw", "macro_power_mw", "pad_power_mw", "sequential_power_mw", "combinational_power_mw",
+             "clock_power_mw", "workload_ns")
+    if any(figures.get(name) is None for name in names):
+        netlist.fail(f"{level}: the sign-off's power check lacks one of {', '.join(names)}")
+    cells = figures["sequential_power_mw"] + figures["combinational_power_mw"] + figures["clock_power_mw"]
+    rest = figures["power_mw"] - figures["macro_power_mw"] - figures["pad_power_mw"]
+    if abs(cells - rest) > 0.001:
+        netlist.fail(f"{level}: the sign-off's cell groups add up to {cells:.3f} mW, its total less macros to {rest:.3f} mW")
+    signed = [digest for path, digest in report.get("inputs", {}).items() if path.endswith(f"flow_{level}/6_final.def")]
+    if level not in layouts or signed != [layouts[level]]:
+        netlist.fail(f"{level}: the sign-off run in {folder} is of another layout than the one measured here")
+    return cells / 1e3, float(figures["workload_ns"])
+
+
+def named_slice(path):
+    """Return the slice instance whose activity the slice's sign-off takes."""
+    instance = read_json(path).get("bench", {}).get("instance", "").split(".")[-1]
+    if instance not in LEVELS[1:]:
+        netlist.fail(f"{path} names no slice instance of the bench")
+    return instance
+
+
+# Idle and one-slice standard-cell power against the sign-off's full load
 def command_power(options):
-    full = read_run_power(options.full, "workload", options.coverage)
+    full = read_run_power(options.full, "workload", options.coverage, whole=True)
     idle = read_run_power(options.idle, "idle", options.coverage)
     one_slice = read_run_power(options.one_slice, "one_slice", options.coverage)
     if None in (full, idle, one_slice):
         sys.exit(1)
-    if full <= 0:
-        netlist.fail("full-load power is zero")
+
+    # Full load from each level's sign-off, which takes a tde_slice at the power of its named instance
+    layouts = read_layouts(options.layouts)
+    slice_cells, slice_ns = read_signoff_power(options.signoff_slice, "tde_slice", layouts)
+    top_cells, top_ns = read_signoff_power(options.signoff_top, "tde_top", layouts)
+    instance = named_slice(options.slice_design)
     faults = 0
+    span_ns = full["span"][1] - full["span"][0]
+    for level, length in (("tde_slice", slice_ns), ("tde_top", top_ns)):
+        faults += report(abs(length - span_ns) > 1.0, f"{level} sign-off activity over {length:.1f} ns, "
+                                                       f"this check's over {span_ns:.1f} ns (the same within 1 ns)")
+    for label, own, signed in (("top", full["levels"]["top"]["cells"], top_cells),
+                               (f"slice ({instance})", full["levels"][instance]["cells"], slice_cells)):
+        deviation = share(own - signed, signed)
+        faults += report(abs(deviation) > options.agreement,
+                         f"full-load standard cells of the {label} {own * 1e3:.3f} mW, sign-off {signed * 1e3:.3f} mW "
+                         f"({deviation:+.1f}%, within {options.agreement:g}%)")
+    if faults:
+        sys.exit(1)
+    engine = top_cells + len(LEVELS[1:]) * slice_cells
+    if engine <= 0:
+        netlist.fail("full-load power is zero")
+    print(f"power: full load {engine * 1e3:.3f} mW of standard cells by the sign-off (top {top_cells * 1e3:.3f} + "
+          f"4 x slice {slice_cells * 1e3:.3f}); with each slice at its own activity {standard_cells(full) * 1e3:.3f} mW")
     for run, power, limit in (("idle", idle, options.idle_limit), ("one_slice", one_slice, options.one_slice_limit)):
-        percent = share(power, full)
-        faults += report(percent > limit, f"{run} standard-cell power {power * 1e3:.3f} mW is {percent:.1f}% of full load "
-                                          f"{full * 1e3:.3f} mW (at most {limit:.0f}%)")
+        percent = share(standard_cells(power), engine)
+        faults += report(percent > limit, f"{run} standard-cell power {standard_cells(power) * 1e3:.3f} mW is {percent:.1f}% "
+                                          f"of full load {engine * 1e3:.3f} mW (at most {limit:.0f}%)")
     sys.exit(1 if faults else 0)
 
 
@@ -597,6 +707,11 @@ def main():
     power.add_argument("--full", required=True)
     power.add_argument("--idle", required=True)
     power.add_argument("--one-slice", required=True)
+    power.add_argument("--layouts", required=True)
+    power.add_argument("--signoff-slice", required=True)
+    power.add_argument("--signoff-top", required=True)
+    power.add_argument("--slice-design", default="designs/tde_slice.json")
+    power.add_argument("--agreement", type=float, default=5.0)
     power.add_argument("--idle-limit", type=float, default=15.0)
     power.add_argument("--one-slice-limit", type=float, default=40.0)
     power.add_argument("--coverage", type=float, default=95.0)

@@ -44,12 +44,15 @@ check-scan-top:
 	@python3 tests/scan_chains.py compare --chains $(CHECKS)/scan_top/chains.tsv --log $(CHECKS)/scan_top/sim.log
 
 # Four-state run of the RTL with every output known after reset
+# The bench's own runs have two states, so this run alone can see an unknown control output. X_PLUSARGS plants a
+# fault (+inject=unknown) or leaves the resets unknown (+reset=none).
 X_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") tests/x_check_tb.sv
+X_PLUSARGS :=
 check-x:
 	@mkdir -p $(CHECKS)/x_check
 	@printf '%s\n' $(abspath $(X_FILES)) > $(CHECKS)/x_check/files.f
-	@echo "check-x: four-state run of x_check_tb"
-	@$(call four_state_run,x_check_tb,$(CHECKS)/x_check/files.f,$(CHECKS)/x_check,) || { tail -20 $(CHECKS)/x_check/sim.log; echo "FAIL the four-state run failed"; exit 1; }
+	@echo "check-x: four-state run of x_check_tb$(if $(X_PLUSARGS), with $(X_PLUSARGS))"
+	@$(call four_state_run,x_check_tb,$(CHECKS)/x_check/files.f,$(CHECKS)/x_check,$(X_PLUSARGS)) || { tail -20 $(CHECKS)/x_check/sim.log; echo "FAIL the four-state run failed"; exit 1; }
 	@grep '^x check:' $(CHECKS)/x_check/sim.log
 	@grep -q '^X CHECK PASS' $(CHECKS)/x_check/sim.log || { echo "FAIL no pass line in the four-state run"; exit 1; }
 	@echo "check-x: passed"
@@ -106,10 +109,14 @@ check-flat-timing:
 	  --sessions $(foreach session,$(FLAT_SESSIONS),$(subst :,_,$(session))) > $(FLAT)/summary.txt; \
 	  status=$$?; cat $(FLAT)/summary.txt; exit $$status
 
-# Standard-cell power of the idle and one-slice windows against full load
+# Standard-cell power of the idle and one-slice windows against the sign-off's full load
 # Before a level is placed its synthesized netlist stands in, and parasitics are read only when both levels are final.
+# The sign-off takes full-load activity over the whole workload run, so that run is traced whole here, and its
+# figures must agree with each level's sign-off of the same layout.
 POWER := $(CHECKS)/power
 POWER_RUNS := workload idle one_slice
+POWER_WHOLE_RUN := workload
+SIGNOFF_RUNS := $(BUILD)/signoff
 POWER_BENCH := rtl/tde_pkg.sv $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 power_netlist = $(firstword $(wildcard $(BUILD)/flow_$(1)/6_final.v $(BUILD)/flow_$(1)/3_4_detail_place.v) $(BUILD)/flow_$(1)/synth/netlist.v)
 POWER_SLICE_NETLIST = $(call power_netlist,tde_slice)
@@ -132,6 +139,8 @@ $(POWER)/netlist.v: $(POWER)/bench.inputs
 	@rm -rf $(POWER)/levels && mkdir -p $(POWER)/levels
 	@cp $(POWER_TOP_NETLIST) $(POWER)/levels/tde_top.v && cp $(POWER_SLICE_NETLIST) $(POWER)/levels/tde_slice.v
 	@$(if $(power_final),cp $(TOP)/6_final.spef $(POWER)/levels/tde_top.spef && cp $(SLICE)/6_final.spef $(POWER)/levels/tde_slice.spef)
+	@$(if $(power_final),cp $(TOP)/6_final.odb $(POWER)/levels/tde_top.odb && cp $(SLICE)/6_final.odb $(POWER)/levels/tde_slice.odb \
+	  && cp $(TOP)/reports/bumps.toml $(POWER)/levels/bumps.toml && sha256sum $(TOP)/6_final.def $(SLICE)/6_final.def > $(POWER)/levels/layouts.sha256)
 	@$(call rvt_models,$(POWER)/levels/tde_top.v $(POWER)/levels/tde_slice.v) | python3 tests/check_targets.py trace-names > $@
 $(POWER)/full/obj/bench: $(POWER)/netlist.v
 	@mkdir -p $(POWER)/full
@@ -143,40 +152,48 @@ $(POWER)/obj/bench: $(POWER)/netlist.v tests/window_main.cpp
 	@$(call window_bench,tde_tb,$(abspath $(POWER_BENCH) tests/cell_models.v tests/power_cells.v $(wildcard models/*.sv)) \
 	  $(POWER)/netlist.v $(KIT_CELL_MODELS),$(abspath tb),$(POWER))
 
-# Each test runs whole and untraced for its window and its checks, then traced over that window alone.
+# Each windowed test runs whole and untraced for its window and its checks, then traced over that window alone.
 check-power: $(POWER)/full/obj/bench $(POWER)/obj/bench
 	@for run in $(POWER_RUNS); do \
-	  mkdir -p $(POWER)/$$run; \
-	  echo "check-power: bench run $$run, untraced, for its power window"; \
-	  $(call window_run,$(POWER)/full,+test=$$run,$(POWER)/$$run/window.log); \
-	  window=$$(python3 tests/check_targets.py window --log $(POWER)/$$run/window.log) || { echo "$$window"; exit 1; }; \
-	  echo "check-power: bench run $$run, traced over $$window"; \
-	  $(call window_run,$(POWER),+test=$$run $$window +stop_after_ns=100 +vcd=$(POWER)/$$run/sim.vcd,$(POWER)/$$run/bench.log); \
+	  rm -rf $(POWER)/$$run && mkdir -p $(POWER)/$$run; \
+	  if [ $$run = $(POWER_WHOLE_RUN) ]; then \
+	    echo "check-power: bench run $$run, traced whole"; \
+	    $(call window_run,$(POWER),+test=$$run +trace_from_ns=0 +trace_to_end +vcd=$(POWER)/$$run/sim.vcd,$(POWER)/$$run/bench.log); \
+	  else \
+	    echo "check-power: bench run $$run, untraced, for its power window"; \
+	    $(call window_run,$(POWER)/full,+test=$$run,$(POWER)/$$run/window.log); \
+	    window=$$(python3 tests/check_targets.py window --log $(POWER)/$$run/window.log) || { echo "$$window"; exit 1; }; \
+	    echo "check-power: bench run $$run, traced over $$window"; \
+	    $(call window_run,$(POWER),+test=$$run $$window +stop_after_ns=100 +vcd=$(POWER)/$$run/sim.vcd,$(POWER)/$$run/bench.log); \
+	  fi; \
 	  python3 tests/check_targets.py vcd-names --vcd $(POWER)/$$run/sim.vcd --out $(POWER)/$$run/window.vcd || exit 1; \
 	  rm -f $(POWER)/$$run/sim.vcd; \
-	  echo "check-power: power of the $$run window at the typical corner"; \
+	  echo "check-power: power of the $$run trace at the typical corner"; \
 	  $(call power_timer,$(POWER)/$$run); \
+	  rm -f $(POWER)/$$run/window.vcd; \
 	done
-	@python3 tests/check_targets.py power --full $(POWER)/workload --idle $(POWER)/idle --one-slice $(POWER)/one_slice
+	@python3 tests/check_targets.py power --full $(POWER)/workload --idle $(POWER)/idle --one-slice $(POWER)/one_slice \
+	  --layouts $(POWER)/levels/layouts.sha256 --signoff-slice $(SIGNOFF_RUNS)/tde_slice --signoff-top $(SIGNOFF_RUNS)/tde_top
 
 # Static IR drop of both levels at 1.25 times full load, from each level's sign-off run at the workload's power
-IR_RUNS := $(BUILD)/signoff
 check-ir:
-	@python3 tests/check_targets.py ir --slice-run $(IR_RUNS)/tde_slice --top-run $(IR_RUNS)/tde_top
+	@python3 tests/check_targets.py ir --slice-run $(SIGNOFF_RUNS)/tde_slice --top-run $(SIGNOFF_RUNS)/tde_top
 
 # Planted faults of the RTL bench, each in the run where its check acts, after every run has passed without one
-# The cell models stand in for the kit's clock gate, as in the traced bench.
+# The cell models stand in for the kit's clock gate, as in the traced bench. The slice clock watch is bound into
+# this bench alone, so every run here also checks when each slice clock runs.
 BENCH_FAULTS := $(CHECKS)/bench_faults
+GATE_WATCH := tb/tde_gate_watch.sv
 bench_faults = python3 tests/bench_faults.py --design design.json --bench tb --jobs $(CHECK_THREADS) \
   --command '$(call rtl_run,$(BENCH_FAULTS))' --list $(1) --folder $(2)
 
 .PHONY: check-bench-faults
 $(BENCH_FAULTS)/bench.inputs: FORCE
 	@mkdir -p $(BENCH_FAULTS)
-	@$(call stamp,$@,tests/cell_models.v $(BENCH_FILES) $(wildcard tb/*.svh),RTL bench)
+	@$(call stamp,$@,tests/cell_models.v $(BENCH_FILES) $(GATE_WATCH) $(wildcard tb/*.svh),RTL bench)
 $(BENCH_FAULTS)/obj/bench: $(BENCH_FAULTS)/bench.inputs
-	@echo "check-bench-faults: building the RTL bench"
-	@$(call rtl_bench,tde_tb,$(abspath tests/cell_models.v $(BENCH_FILES)),$(abspath tb),$(BENCH_FAULTS))
+	@echo "check-bench-faults: building the RTL bench with the slice clock watch"
+	@$(call rtl_bench,tde_tb,$(abspath tests/cell_models.v $(BENCH_FILES) $(GATE_WATCH)),$(abspath tb),$(BENCH_FAULTS))
 check-bench-faults: $(BENCH_FAULTS)/obj/bench
 	@rm -rf $(BENCH_FAULTS)/clean $(BENCH_FAULTS)/faults
 	@$(call bench_faults,tests/bench_faults.txt,$(BENCH_FAULTS)) --clean-runs --complete
@@ -187,6 +204,9 @@ expect_failure = if ( $(2) ) > $(3) 2>&1; then echo "check-faults: $(1) passed a
   echo "check-faults: $(1) caught: $$(grep -m1 '^FAIL\|ERROR' $(3))"
 
 FAULTS := $(CHECKS)/faults
+power_case = --full tests/cases/power_idle_high/workload --idle tests/cases/power_idle_high/idle \
+  --one-slice tests/cases/power_idle_high/one_slice --layouts tests/cases/power_idle_high/layouts.sha256 \
+  --signoff-slice tests/cases/power_idle_high/signoff/tde_slice --signoff-top tests/cases/power_idle_high/signoff/tde_top
 check-faults: THREADS = $(CHECK_THREADS)
 check-faults: $(BENCH_FAULTS)/obj/bench
 	@mkdir -p $(FAULTS)/scan_enable
@@ -204,6 +224,8 @@ check-faults: $(BENCH_FAULTS)/obj/bench
 	@$(call expect_failure,unknown outputs without a reset,\
 	  $(call four_state_run,x_check_tb,$(FAULTS)/x_check/files.f,$(FAULTS)/x_check,+reset=none) ; \
 	  grep -m12 'x check' $(FAULTS)/x_check/sim.log ; grep -q '^X CHECK PASS' $(FAULTS)/x_check/sim.log,$(FAULTS)/x_check.log)
+	@$(call expect_failure,unknown control output planted after reset,\
+	  $(MAKE) --no-print-directory check-x CHECKS=$(FAULTS)/unknown X_PLUSARGS=+inject=unknown,$(FAULTS)/x_check_unknown.log)
 	@$(call expect_failure,gated share in synthesis,\
 	  python3 tests/check_targets.py gating --level case --registers tests/cases/registers_few_gated.tsv,$(FAULTS)/gating_registers.log)
 	@$(call expect_failure,gated share in a netlist without gates,\
@@ -231,8 +253,9 @@ check-faults: $(BENCH_FAULTS)/obj/bench
 	@grep -q '^FAIL func_SS: negative setup slack' $(FAULTS)/flat_timing.log || \
 	  { echo "check-faults: flat timing failed, but not on the faster clock"; exit 1; }
 	@$(call expect_failure,idle power against full load,\
-	  python3 tests/check_targets.py power --full tests/cases/power_idle_high/workload --idle tests/cases/power_idle_high/idle \
-	  --one-slice tests/cases/power_idle_high/one_slice,$(FAULTS)/power.log)
+	  python3 tests/check_targets.py power $(power_case),$(FAULTS)/power.log)
+	@$(call expect_failure,full-load power apart from the sign-off,\
+	  python3 tests/check_targets.py power $(power_case) --signoff-top tests/cases/power_signoff_apart/tde_top --idle-limit 100,$(FAULTS)/power_signoff.log)
 	@$(call expect_failure,IR drop of both levels,\
 	  python3 tests/check_targets.py ir --slice-run tests/cases/ir_top_high/tde_slice --top-run tests/cases/ir_top_high/tde_top,$(FAULTS)/ir.log)
 	@$(call expect_failure,IR drop without the top's run,\

@@ -1,4 +1,4 @@
-# Standard-cell power of a bench window
+# Power of a traced bench run
 
 # Read the typical libraries
 # The kit's cells come first, because the first library read sets the units.
@@ -45,9 +45,29 @@ if {$env(POWER_TOP_SPEF) ne ""} {
 read_vcd -scope $env(POWER_SCOPE) -nets $env(POWER_VCD)
 report_activity_annotation
 
-# Report groups, macros and every cell
+# Find the clock network
+# A cell counts there when every output it has is a clock pin, as in the timer's own Clock group.
+set clock_cells {}
+foreach cell $leaves {
+  set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  if {![llength $outputs]} continue
+  set clock 1
+  foreach pin $outputs {
+    if {![sta::is_clock $pin]} {
+      set clock 0
+      break
+    }
+  }
+  if {$clock} {
+    lappend clock_cells $cell
+  }
+}
+puts "power: [llength $clock_cells] cells in the clock network"
+
+# Report groups, macros, the clock network and every cell
 report_power -digits 4
 report_power -digits 6 -format json > $env(POWER_OUT)/groups.json
 report_power -digits 6 -instances $macros -format json > $env(POWER_OUT)/macros.json
+report_power -digits 6 -instances $clock_cells -format json > $env(POWER_OUT)/clock.json
 report_power -digits 6 -instances $leaves -format json > $env(POWER_OUT)/cells.json
 puts "power: reports in $env(POWER_OUT)"

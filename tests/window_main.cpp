@@ -22,12 +22,14 @@ int main(int argc, char** argv) {
   const auto bench = std::make_unique<Vbench>(context.get());
 
   // Read the window, or run untraced without one
+  // With +trace_to_end the trace runs to the bench's $finish, so the run is whole and checked.
   const std::string path = context->commandArgsPlusMatch("vcd=");
+  const bool to_end = !std::string(context->commandArgsPlusMatch("trace_to_end")).empty();
   const int64_t from = option_steps(context.get(), "trace_from_ns");
-  const int64_t to = option_steps(context.get(), "trace_to_ns");
+  const int64_t to = to_end ? INT64_MAX : option_steps(context.get(), "trace_to_ns");
   const bool traced = !path.empty();
-  if (traced && (from < 0 || to <= from || option_steps(context.get(), "stop_after_ns") < 0)) {
-    VL_PRINTF("trace: +vcd=FILE needs +trace_from_ns, a later +trace_to_ns and +stop_after_ns\n");
+  if (traced && (from < 0 || to <= from || (!to_end && option_steps(context.get(), "stop_after_ns") < 0))) {
+    VL_PRINTF("trace: +vcd=FILE needs +trace_from_ns, then +trace_to_end or a later +trace_to_ns and +stop_after_ns\n");
     return 2;
   }
   VerilatedVcdC trace;
@@ -39,7 +41,7 @@ int main(int argc, char** argv) {
   // Dump only inside the window, so that the file covers exactly the power window
   // A traced run stops +stop_after_ns after the window, once the bench has printed it. An untraced run of the same
   // test checks the rest.
-  const int64_t stop = to + option_steps(context.get(), "stop_after_ns");
+  const int64_t stop = to_end ? INT64_MAX : to + option_steps(context.get(), "stop_after_ns");
   bool open = false;
   bool done = false;
   while (!context->gotFinish()) {
@@ -72,12 +74,17 @@ int main(int argc, char** argv) {
     }
     context->time(next);
   }
+  if (open && !done && to_end && context->gotFinish()) {
+    trace.close();
+    done = true;
+    VL_PRINTF("trace: closed at %lld steps\n", static_cast<long long>(context->time()));
+  }
   if (open && !done) trace.close();
   if (traced && !done) {
     VL_PRINTF("trace: the run ended before the window closed\n");
     return 4;
   }
-  if (traced) return 0;
+  if (traced && !to_end) return 0;
   bench->final();
   return context->gotFinish() ? 0 : 3;
 }
