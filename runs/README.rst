@@ -237,6 +237,28 @@ Each row is one run of the flow or of the testbench that decided something. Slac
      - 27,872
      - -
      - `Closure at 54% slice utilization`_
+   * - 15
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +24.6
+     - 0
+     - +3.0
+     - -
+     - 0
+     - 27,872
+     - 8,911
+     - `Closure at 54% slice utilization`_
+   * - 16
+     - slice
+     - function checks of the new bench, all passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Surviving mutants after the slice clock and queue cases`_
 
 First synthesis and placement
 -----------------------------
@@ -471,6 +493,21 @@ The slice's whole sign-off on the layout of run 12 (run 13) passed every check. 
      - none
      - 0
 
+The top's whole sign-off on this layout (run 15) passed every check, and the levels check found the slice's run 13 passing on the same GDS and RTL:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS: 0.02461 ns, cpl_tag[2] to u_completion_router.port_tag[2]
+                      hold/func/FF: 0.002961 ns, cpl_data[172] to u_completion_router.port_data[172]
+   PASS  electrical   slew/func/SS: 0 pins over; worst u_dispatch.wr_data[427]/SE 0.2911 ns (at most 0.32)
+   PASS  ir           drop/VDD: 0.87429 % (at most 1.9); drop/VSS: 0.984 % (at most 1.9)
+   PASS  drc          3 of 3 items passed (the deck ran on 381 of the die's 1904 windows)
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        die_area_um2: 1.8621e+05 (at most 1.865e+05)
+   SIGNOFF PASS tde_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off's hold at FF, +3.0 ps, is 5.4 ps under the flow's final timer (+8.4 ps) on the same completion-data inputs, and flat timing gives +5.66 ps there. The slice's run 13 passed with +49.4 ps of setup, +11.9 ps of hold, 0.488% of drop on VDD against its 0.5% share, 53.9% utilization and 35,437 um2 against the 35,500 um2 goal. With the new bench (commit cbf0fcc) the slice's function checks ran again on the same RTL (run 16): bench, coverage (99.6% of lines, 99.4% of branches), gatesim and mutants (26 of 30, 16 of 20) passed. The project's own checks on these layouts: flat timing +32.2 ps setup at SS and +5.66 ps hold at FF in both modes; 176 scan chains, the longest 471 flops, every one shifting; drop at 1.25 times full load with both levels added 1.70% on VDD and 1.79% on VSS; channel 11.12 um; SLVT 0%; and the power check, which fails on the one-slice case (below).
+
 Surviving mutants after the slice clock and queue cases
 -------------------------------------------------------
 
@@ -567,6 +604,85 @@ The survivors and why no port shows them:
      - The state then updates in empty cycles too, but there every register takes the value it already holds.
 
 Not checked: the gate-level runs of the new bench (the sign-off's ``gatesim``), which were not run. Open: the staging case first sent its short WRs as one-entry reads into even rows only, which left 7 gap cycles inside a 4,096-byte packet while completions for its slice arrived in 44 of its 135 cycles. The interface allows gaps only when completions take more than half the cycles, so the RTL does not meet that rule for a burst of one-bank completions at the start of a long packet. The bench's case now keeps within the rule, and the finding needs a decision on the RTL or the interface.
+
+Full-load power of the check and of the sign-off
+------------------------------------------------
+
+On the layouts of the whole sign-off above, check-power put the engine's full-load standard-cell power at 58.6 mW, and its idle and one-slice shares of 10.0% and 33.4% rested on that figure. The sign-off gave 47.75 mW for a slice and 217.6 mW for the top. Most of the slice's figure is SRAM power. Its macro figure of 40.97 mW holds 13.97 mW from the SRAMs' Liberty views and the 27 mW of their specified powers, which leaves 6.78 mW of standard cells. The top's own cells take 14.91 mW, so the sign-off's standard-cell power of the engine is 14.91 + 4 x 6.78 = 42.03 mW, below the check's figure.
+
+.. code-block:: text
+
+   check-power  power: workload window 6713.5 to 18713.5 ns, 100.0% of 1223959 pins annotated
+                power: workload standard cells 58.594 mW (top 18.74, slices 9.24 10.38 9.53 10.70; clock network 29.80)
+   tde_slice    PASS  power  total: 47.75 mW on the run test=workload, mode func, corner TT
+                sequential 1.214 + combinational 1.025 + clock 4.542 + macro 40.968 mW
+   tde_top      PASS  power  total: 217.6 mW on the run test=workload, mode func, corner TT
+                sequential 4.355 + combinational 4.868 + clock 5.682 + macro 202.654 mW
+                note: each tde_slice counts with the 47.75 mW of its own run
+
+Both analyses read the routed netlists with their parasitics at the typical corner, annotate every pin from a netlist simulation of the workload without cell delays, and use the same Liberty views. They average over different spans. The check traced the bench's power window, 6,713.5 to 18,713.5 ns, the 12,000 steady cycles over which the workload measures its egress rate. The sign-off's configuration names no power window, so it averages the whole run from 0 to 25,624.5 ns, and the opening burst, the 4,096 cycles before completions count and the final drain are lighter than the steady state. The sign-off also takes every slice at the activity of ``u_slice0``, the instance that the slice's design file names, and ``u_slice0`` is the least loaded slice of this workload: its clock ran 20,647 of the 25,624 cycles, that of ``u_slice1`` 24,303. The check traced the whole run once more, on the same layouts:
+
+.. list-table:: Standard-cell power of the workload on the layouts of the whole sign-off (mW)
+   :header-rows: 1
+
+   * - Analysis
+     - Top
+     - ``u_slice0``
+     - Four slices
+     - Engine
+   * - Check, steady window
+     - 18.74
+     - 9.24
+     - 39.85
+     - 58.59
+   * - Check, whole run
+     - 15.31
+     - 6.83
+     - 32.27
+     - 47.58
+   * - Sign-off, whole run
+     - 14.91
+     - 6.78
+     - 27.12 (4 x 6.78)
+     - 42.03
+
+Over the same span the check's figures lie within 2.7% of the sign-off's at the top and within 0.7% for ``u_slice0``. The rest comes from the parasitics, which the sign-off extracts again, and from its port constraints. So neither analysis was wrong in itself, but the check's full load was not the figure that the sign-off reports, and it was 39% higher. Against the sign-off's 42.03 mW the same idle and one-slice powers are 13.9% and 46.6%, and the one-slice case misses its 40% limit.
+
+The check now traces the whole workload run, the span that the sign-off takes, and takes full load from the sign-off as the top's cells plus four times the slice's. Its own figures for the top and for ``u_slice0`` must agree with each level's sign-off within 5%, over the same length of activity and on the same layout (the checksum of the final DEF that the sign-off lists). The idle and one-slice runs keep their windows. A sign-off of the top 40% above the check's figure is a new bad input of check-faults, next to the idle case.
+
+.. list-table:: Power on the final layouts (runs 13 and 15, commit eb3299b), standard cells at TT
+   :header-rows: 1
+
+   * - Case
+     - Before (steady window as full load)
+     - After (sign-off's full load)
+     - Limit
+   * - Full load (mW)
+     - 58.59, the check's steady window on the layouts of run 9
+     - 42.05, sign-off top 15.50 + 4 x slice 6.64; the check's whole run gives 15.91 and 6.66
+     - -
+   * - Idle (mW, share)
+     - 5.84, 10.0%
+     - 6.10, 14.5%
+     - 15%
+   * - One slice at a quarter rate (mW, share)
+     - 19.57, 33.4%
+     - 19.78, 47.0%
+     - 40%
+
+``make check-power`` on the final layouts therefore fails on the one-slice case:
+
+.. code-block:: text
+
+   target: full-load standard cells of the top 15.906 mW, sign-off 15.496 mW (+2.6%, within 5%)
+   target: full-load standard cells of the slice (u_slice0) 6.656 mW, sign-off 6.637 mW (+0.3%, within 5%)
+   power: full load 42.045 mW of standard cells by the sign-off (top 15.496 + 4 x slice 6.637); with each slice at its own activity 47.435 mW
+   target: idle standard-cell power 6.103 mW is 14.5% of full load 42.045 mW (at most 15%)
+   FAIL one_slice standard-cell power 19.775 mW is 47.0% of full load 42.045 mW (at most 40%)
+
+In the one-slice window the top draws 9.99 mW, most of it in its clock network (10.37 mW of the engine's 19.78 mW are clock), and the active slice 9.44 mW, more than the 6.64 mW that the whole workload run averages for a slice. The miss is open. It needs less clock power in the top's idle branches or a full-load figure over the steady window, which would mean setting the sign-off's power window and signing both levels off again, since their drop rests on that power too.
+
+Not changed: the sign-off's power window. Its configuration can name the bench's ``FIGURE power_from_ns`` and ``FIGURE power_to_ns`` lines, and its full load would then be the steady window's, about a quarter higher, with the one-slice share near the 33% of the earlier check. The check would then fail on the length of activity until its workload run is traced over that window again.
 
 Flat hold in both modes
 -----------------------
