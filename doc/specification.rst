@@ -525,7 +525,7 @@ The macros fill 22% of the core, and the cells take 41% of the area that the mac
 Slice arrangement
 ~~~~~~~~~~~~~~~~~
 
-The slice's long edges are horizontal, and all its ports sit on the south edge, on M3 and M5. The slice has about 1,010 signal pins, one for every 0.2 um of the 209 um edge, which the two layers hold at 36 and 48 nm pitch with free tracks between pins. The port registers line the south edge.
+The slice's long edges are horizontal, and all its ports sit on the south edge, on M3 and M5. The slice has 1,029 signal pins, one for every 0.26 um of the 266 um edge, which the two layers hold at 36 and 48 nm pitch with free tracks between pins. The port registers line the south edge.
 
 The four staging macros are 84 um tall and stand as columns against the north edge. Their pins are on M4 along one long side, and they are placed R0 or MY so that the pins face the sequencer and the completion write buffer. The band of about 20 um between the columns and the south edge carries the port registers and the wires to the pins. The inline buffer and gather store sit near the intake, close to the work pins. The queue state and the queue arbiter are placed as one region, because the one-cycle pick spans all 32 queues. Gaps between macros are either closed down to their halos or at least 14 um wide, so that the rows beside a macro have room for taps.
 
@@ -600,7 +600,7 @@ A spine of height ``h`` um has ``h / 0.048`` tracks on M4 and ``h / 0.064`` on M
 Die
 ~~~
 
-The die is two slice widths and the channel wide, and two slice heights and the spine high, with margins of 4 to 6 um at the edges. With the routed slice outline and a 10.8 um channel it is 559.60 x 339.12 um (189,772 um2).
+The die is two slice widths and the channel wide, and two slice heights and the spine high, with margins of 4 to 6 um at the edges. With the 266.22 x 133.11 um slice, 4.05 um between each slice and the core edge and a 10.8 um channel, it is 553.07 x 336.69 um (186,212 um2), under the 186,500 um2 goal.
 
 Routing layers
 ~~~~~~~~~~~~~~
