@@ -14,7 +14,8 @@ Figures come from these runs, named in the last column (runs/README.rst has the 
 
 - **slice sign-off**: run 13, the whole `signoff run signoff/tde_slice.toml --record` at commit 6e67f6e, on the slice layout that commit eb3299b keeps byte for byte (SIGNOFF PASS), and run 16, the function checks (bench, coverage, gatesim, mutants) of the bench of commit cbf0fcc on the same RTL;
 - **top sign-off**: run 15, the whole `signoff run signoff/tde_top.toml --record` at commit eb3299b (SIGNOFF PASS);
-- **checks**: the project's own scripts on the same layouts (`make check-scan check-x check-targets check-flat-timing check-power check-ir`, and `make reports` for the clocks).
+- **checks**: the project's own scripts on the same layouts (`make check-scan check-x check-targets check-flat-timing check-power check-ir`);
+- **reports**: `make reports` on the same layouts, whose summaries are in runs/excerpts/reports.txt.
 
 Figures that rest on the SRAMs' typical-only timing views and on the macro powers of the specification are estimates.
 
@@ -30,8 +31,8 @@ Figures that rest on the SRAMs' typical-only timing views and on the macro power
 | Channel between slices | at most 12 um | 11.12 um | checks |
 | SLVT cells | at most 28% | 0% (LVT 4.3% slice, 15.1% top) | checks |
 | Flops behind a clock gate of their level | at least 92% | slice 96.6%, top 98.3% | checks |
-| Static IR drop at workload power | slice 0.5%, top 1.9% | slice 0.487% (VDD), top 0.984% (VSS; VDD 0.874%) (estimates) | slice sign-off, top sign-off |
-| Static IR drop at 1.25 x full load, both levels added | at most 3% per rail | VSS 1.79%, VDD 1.70% (estimates) | checks |
+| Static IR drop at workload power | slice 0.5%, top 1.9% | slice 0.487% (VDD, at `u_slice0`'s activity), top 0.984% (VSS; VDD 0.874%) (estimates); the busiest slice, `u_slice1`, 0.567% by `make reports-ir` | slice sign-off, top sign-off, reports |
+| Static IR drop at 1.25 x full load, both levels added | at most 3% per rail | VSS 1.79%, VDD 1.70% from the sign-off runs; VDD 1.81% with the busiest slice (estimates) | checks, reports |
 | Idle standard-cell power, clock tree included | at most 15% of full load, no SRAM enable | 14.5% (6.10 of 42.05 mW); no SRAM enable in the window | checks |
 | One slice at a quarter rate | at most 40% of full load, no macro of an idle slice enabled | **47.0% (19.78 of 42.05 mW), missed**; no macro of an idle slice enabled | checks |
 | Egress throughput, host latency 500 to 1,000 cycles | at least 31.68 bytes a cycle | 32.0 | top sign-off (bench) |
@@ -54,7 +55,7 @@ The RTL is frozen at commit 97e59b5. One change followed, with its reason in its
 ## Open items
 
 - One slice at a quarter rate draws 47.0% of full load, against 40%. Clock networks carry more than half of it (10.4 of the 19.8 mW in that window), the top alone draws 9.99 mW, and the active slice draws 9.44 mW, more than the 6.64 mW that the whole workload run averages for a slice. Over the workload's steady window the share is about 33%. The fix is either less clock power in the top's branches to idle slices or a full load over the steady window; the second needs the sign-off's power window set and both levels signed off again, since their drop rests on the same power.
-- Idle power is 14.5% of full load, within 0.5 points of its 15% limit, and the slice's drop is 0.487% against its 0.5% share. Both would move with a steady-window full load.
+- Idle power is 14.5% of full load, within 0.5 points of its 15% limit. The slice's sign-off judges the drop at `u_slice0`'s activity, 0.487% against its 0.5% share, but `make reports-ir` puts the busiest slice of the workload, `u_slice1` (52.2 mW), at 0.567% on VDD, and the active slice of the one-slice case at 0.584%, over the share. The engine's own target, 3% at 1.25 times full load with both levels added, holds at 1.81%. The slice's grid needs more margin, or the split between the levels another look.
 - The bench found an interface deviation. A burst of one-bank completions at the start of a 4,096-byte packet left 7 gap cycles in the packet while completions for its slice arrived in only 44 of 135 cycles, and the interface allows gaps only when completions take more than half the cycles. The bench's staging case now stays within the rule. The RTL or the interface needs a decision.
 - Surviving mutants: three of 30 and two of 20 on the top's draw, four and four on the slice's, each with the reason that no port shows it in runs/README.rst. Four of them (top 5, 22 and 108, slice 4) only keep a slice clock running. The project's slice clock watch in `make check-bench-faults` fails them, but the sign-off's bench may not reach inside the design, so it cannot count them.
 - The bench's unknown-value checks of reads, egress and the ring (`unknown_read`, `unknown_egress`, `unknown_ring`) cannot fire in the two-state simulator. The four-state run of `check-x` covers the control outputs but carries no read or ring traffic.
