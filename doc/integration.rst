@@ -278,6 +278,8 @@ The static drop inside the engine is held to 3% of the supply on each rail at 1.
      - 1.79%
      - 3%
 
+The slice's figures are at the activity of ``u_slice0``, which the slice's sign-off judges. ``make reports-ir`` puts the busiest slice of the workload at 0.567% on ``VDD``, over its 0.5% share, and both levels together at 1.81% at 1.25 times full load, within the 3%.
+
 The engine draws 217.5 mW at full load by the top's sign-off (each slice at 47.6 mW, SRAMs at their specified powers), which is about 8.0 mA for each of the 39 ``VDD`` bumps at 0.7 V. These figures are estimates, because they rest on the typical-only SRAM views and the specified macro powers. ``make reports-power`` and ``make reports-ir`` give the power and drop at idle and with one slice active as well.
 
 Scan
