@@ -684,6 +684,20 @@ In the one-slice window the top draws 9.99 mW, most of it in its clock network (
 
 Not changed: the sign-off's power window. Its configuration can name the bench's ``FIGURE power_from_ns`` and ``FIGURE power_to_ns`` lines, and its full load would then be the steady window's, about a quarter higher, with the one-slice share near the 33% of the earlier check. The check would then fail on the length of activity until its workload run is traced over that window again.
 
+Continuous integration time
+---------------------------
+
+CI took about 34 minutes, most of them in the top's mutants, which ran on one thread after the flow steps. The mutants now run on six threads of their own beside the other steps, and the slice's step checks only its design file, since the top's bench step runs the same bench on the same RTL. A clean clone of commit 377f47f with an empty ``HOME`` ran ``.ci/run`` in 17 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1014 s
+   6 passed, 0 failed
+   real    16m59.630s
+   user    79m32.920s
+
+The later commits change only documents and run records.
+
 Flat hold in both modes
 -----------------------
 
