@@ -712,7 +712,7 @@ The sustained workload stands for full load. It runs all 128 queues with egress 
 Idle and partial-load power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The idle and one-slice limits are set on standard-cell power, clock tree included, as a share of the full-load figure. The full-load figure is the standard-cell power that the sign-off gives for the sustained workload: the top's own cells plus four times the slice's. The sign-off takes that activity over the whole run, from reset to the end of the drain, and takes every slice at the activity of ``u_slice0``, the instance that the slice's design file names. The idle and one-slice powers are measured over their power windows, from ``FIGURE power_from_ns`` to ``FIGURE power_to_ns``, at the typical corner with the parasitics of both routed levels. The project's own check traces the whole workload run as well, and its figures for the top and for ``u_slice0`` must agree with the sign-off of the same layouts within 5%. The workload's steady window alone draws more than the whole run, because the opening and the drain are lighter, so a share of the whole run's figure is the stricter one.
+The idle and one-slice limits are set on standard-cell power, clock tree included, as a share of the full-load figure. The full-load figure is the standard-cell power that the sign-off gives for the sustained workload, which is the top's own cells plus four times the slice's. The sign-off takes that activity over the whole run, from reset to the end of the drain, and takes every slice at the activity of ``u_slice0``, the instance that the slice's design file names. The idle and one-slice powers are measured over their power windows, from ``FIGURE power_from_ns`` to ``FIGURE power_to_ns``, at the typical corner with the parasitics of both routed levels. The project's own check traces the whole workload run as well, and its figures for the top and for ``u_slice0`` must agree with the sign-off of the same layouts within 5%. The workload's steady window alone draws more than the whole run, because the opening and the drain are lighter, so a share of the whole run's figure is the stricter one.
 
 The budget below rests on an assumed split, made before the first power analysis. At full load each slice takes 21% of the cell power and the top 16%, because the spine's long buses weigh more than the top's cell count. Within a level the clock network (tree, gates and flop clock pins) takes 40%, logic and wires 55% and leakage 5%. With all the gates that synthesis infers closed, about 35% of the clock network's power still flows, in the tree above those gates, the gates themselves and the ungated flops. In the one-slice case the active slice carries a quarter of line rate, which is what a slice carries at full load, so it is taken at its full-load share. The top then carries a quarter of its traffic.
 

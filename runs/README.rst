@@ -680,9 +680,9 @@ The check now traces the whole workload run, the span that the sign-off takes, a
    target: idle standard-cell power 6.103 mW is 14.5% of full load 42.045 mW (at most 15%)
    FAIL one_slice standard-cell power 19.775 mW is 47.0% of full load 42.045 mW (at most 40%)
 
-In the one-slice window the top draws 9.99 mW, most of it in its clock network (10.37 mW of the engine's 19.78 mW are clock), and the active slice 9.44 mW, more than the 6.64 mW that the whole workload run averages for a slice. The miss is open. It needs less clock power in the top's idle branches or a full-load figure over the steady window, which would mean setting the sign-off's power window and signing both levels off again, since their drop rests on that power too.
+In the one-slice window the top draws 9.99 mW, 4.65 mW of it in its clock network (10.37 mW of the engine's 19.78 mW are clock), and the active slice 9.44 mW, more than the 6.64 mW that the whole workload run averages for a slice. The miss is open. It needs less clock power in the top's idle branches or a full-load figure over the steady window, which would mean setting the sign-off's power window and signing both levels off again, since their drop rests on that power too.
 
-Not changed: the sign-off's power window. Its configuration can name the bench's ``FIGURE power_from_ns`` and ``FIGURE power_to_ns`` lines, and its full load would then be the steady window's, about a quarter higher, with the one-slice share near the 33% of the earlier check. The check would then fail on the length of activity until its workload run is traced over that window again.
+Not changed: the sign-off's power window. Its configuration can name the bench's ``FIGURE power_from_ns`` and ``FIGURE power_to_ns`` lines, and its full load would then be the steady window's, about a third higher (about 55.7 mW on the layouts of run 9, 18.74 + 4 x 9.24), with the one-slice share near 35%. The check would then fail on the length of activity until its workload run is traced over that window again.
 
 Continuous integration time
 ---------------------------

@@ -127,7 +127,7 @@ def command_power(options):
         if activity in LIMITS:
             line = (f"Standard cells {totals['cells'] * 1e3:.3f} mW are {percent:.1f}% of the full-load "
                     f"{full['engine'] * 1e3:.3f} mW (at most {LIMITS[activity]:.0f}%).")
-            summary.append(f"power: {activity} standard cells {totals['cells'] * 1e3:.3f} mW (clock network "
+            summary.append(f"power: {activity} standard cells {totals['cells'] * 1e3:.3f} mW (clock network dynamic "
                            f"{totals['clock'] * 1e3:.3f}), {percent:.1f}% of full load (at most {LIMITS[activity]:.0f}%); "
                            f"SRAM {totals['liberty'] * 1e3:.2f} + {totals['specified'] * 1e3:.1f} mW*, total "
                            f"{totals['total'] * 1e3:.2f} mW*")
@@ -138,7 +138,7 @@ def command_power(options):
                     f"the power of {instance}. The sign-off gives {full['top'] * 1e3:.3f} mW for the top and "
                     f"{full['slice'] * 1e3:.3f} mW for the slice, against {power['levels']['top']['cells'] * 1e3:.3f} "
                     f"and {power['levels'][instance]['cells'] * 1e3:.3f} mW here.")
-            summary.append(f"power: {activity} standard cells {totals['cells'] * 1e3:.3f} mW (clock network "
+            summary.append(f"power: {activity} standard cells {totals['cells'] * 1e3:.3f} mW (clock network dynamic "
                            f"{totals['clock'] * 1e3:.3f}), {percent:.1f}% of the sign-off's figure; SRAM "
                            f"{totals['liberty'] * 1e3:.2f} + {totals['specified'] * 1e3:.1f} mW*, total "
                            f"{totals['total'] * 1e3:.2f} mW*")
