@@ -54,7 +54,7 @@ The RTL is frozen at commit 97e59b5. One change followed, with its reason in its
 
 ## Open items
 
-- One slice at a quarter rate draws 47.0% of full load, against 40%. Clock networks carry more than half of it (10.4 of the 19.8 mW in that window), the top alone draws 9.99 mW, and the active slice draws 9.44 mW, more than the 6.64 mW that the whole workload run averages for a slice. Over the workload's steady window the share is about 33%. The fix is either less clock power in the top's branches to idle slices or a full load over the steady window; the second needs the sign-off's power window set and both levels signed off again, since their drop rests on the same power.
+- One slice at a quarter rate draws 47.0% of full load, against 40%. Clock networks carry more than half of it (10.4 of the 19.8 mW in that window), the top alone draws 9.99 mW, and the active slice draws 9.44 mW, more than the 6.64 mW that the whole workload run averages for a slice. Against a full load over the workload's steady window the share would be about 35%. The fix is either less clock power in the top's branches to idle slices or a full load over the steady window; the second needs the sign-off's power window set and both levels signed off again, since their drop rests on the same power.
 - Idle power is 14.5% of full load, within 0.5 points of its 15% limit. The slice's sign-off judges the drop at `u_slice0`'s activity, 0.487% against its 0.5% share, but `make reports-ir` puts the busiest slice of the workload, `u_slice1` (52.2 mW), at 0.567% on VDD, and the active slice of the one-slice case at 0.584%, over the share. The engine's own target, 3% at 1.25 times full load with both levels added, holds at 1.81%. The slice's grid needs more margin, or the split between the levels another look.
 - The bench found an interface deviation. A burst of one-bank completions at the start of a 4,096-byte packet left 7 gap cycles in the packet while completions for its slice arrived in only 44 of 135 cycles, and the interface allows gaps only when completions take more than half the cycles. The bench's staging case now stays within the rule. The RTL or the interface needs a decision.
 - Surviving mutants: three of 30 and two of 20 on the top's draw, four and four on the slice's, each with the reason that no port shows it in runs/README.rst. Four of them (top 5, 22 and 108, slice 4) only keep a slice clock running. The project's slice clock watch in `make check-bench-faults` fails them, but the sign-off's bench may not reach inside the design, so it cannot count them.
