@@ -23,8 +23,21 @@ foreach lower [lrange $layers 0 end-1] upper [lrange $layers 1 end] {
 }
 
 # Join the SRAMs' M4 supply stripes from the straps above
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells $macro_masters
-add_pdn_connect -grid srams -layers {M4 M5}
+# The drop analysis draws an SRAM's current from the middle of each of its M4 stripes, which run the macro's width.
+# The core straps cross a macro only every 5.4 um, so a narrow SRAM fed its current through up to 2.7 um of stripe
+# and dropped twice as much as the others. Where the settings ask for it, every SRAM gets straps of its own, a pair
+# through its centre and more at a finer pitch.
+foreach master $macro_masters {
+  define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master
+  add_pdn_connect -grid $master -layers {M4 M5}
+  if {[info exists macro_straps]} {
+    lassign $macro_straps layer width spacing pitch
+    set size [expr {[[[ord::get_db] findMaster $master] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    add_pdn_stripe -grid $master -layer $layer -width $width -spacing $spacing -pitch $pitch \
+      -offset [expr {fmod($size / 2 - $width / 2, $pitch)}]
+    add_pdn_connect -grid $master -layers [list $layer [lindex $layers [expr {[lsearch $layers $layer] + 1}]]]
+  }
+}
 
 # Join the slices' supply pins from the straps above
 if {[info exists block_supply_layer]} {

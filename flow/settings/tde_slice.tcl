@@ -51,6 +51,7 @@ set straps {
   M6 0.288 0.096 0.513
 }
 set strap_pitches {M5 5.4 M6 5.4}
+set macro_straps {M5 0.12 0.072 2.7}
 set cut_pitch {}
 set supply_pin_layer M6
 set supply_pin_piece 5.4
