@@ -645,7 +645,12 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit 
      - M5
      - vertical
      - 0.12 um, a VDD and VSS pair every 5.4 um
-     - Straps, which also take the macros' M4 supply pins
+     - Straps over the core
+   * - ``tde_slice``
+     - M5
+     - vertical
+     - 0.12 um, a pair through each SRAM's centre and every 2.7 um across it
+     - Straps over the SRAMs, which take their M4 supply pins
    * - ``tde_slice``
      - M6
      - horizontal
@@ -672,6 +677,8 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit 
      - 2.0 um, a pair every 10 um
      - Straps that carry the bumps; each 16 um bump lands on the two straps of its net beneath it
 
+The SRAMs' supply pins are M4 stripes across the macro's width, and the drop analysis draws a macro's current from the middle of each stripe. With the core straps alone, 5.4 um apart, the gather store's current ran through up to 2.7 um of thin M4 stripe and its drop was twice that of the other macros. Each SRAM therefore has M5 straps of its own at half the core pitch, one pair through its centre, joined to the M6 straps above.
+
 M7 takes at most 0.64 um a wire, so its straps stay at 0.544 um and come twice as often as the 10.8 um pitch that wider straps would need. M6 joins M7 with vias at a cut pitch of 0.078 um, and M8 joins M9 at 0.114 um, which the via spacing rules need.
 
 Static IR drop
@@ -679,7 +686,7 @@ Static IR drop
 
 Static drop is linear in current, so the target of 3% per rail at 1.25 times full-load power is 2.4% at full-load power. A slice's drop adds to the top's drop at the slice's supply pins, so the 2.4% is shared out between the levels. The top takes 1.9% because its straps carry the current of all four slices from the bumps to the slices' pins. The slice takes 0.5% from its M6 pins down to its rails. The factor of 1.25 is the margin, and it covers the estimated SRAM powers and the cell power, which rests on the workload's activity.
 
-The sustained workload stands for full load. It runs all 128 queues with egress at full rate and completions at about 0.94 beats a cycle, which is the rate that its packet mix needs. Its whole run gives the activity, as for the full-load power below. The IR analysis adds each macro's power from the table to what its Liberty view gives at the activity, so the added part stays the same whatever the activity. The slice is fed over its M6 supply pins, and the top at its bump points.
+The sustained workload stands for full load. It runs all 128 queues with egress at full rate and completions at about 0.94 beats a cycle, which is the rate that its packet mix needs. Its steady window gives the activity, as for the full-load power below. The IR analysis adds each macro's power from the table to what its Liberty view gives at the activity, so the added part stays the same whatever the activity. The slice is fed over its M6 supply pins, and the top at its bump points.
 
 .. list-table:: SRAM power for IR (estimates)
    :header-rows: 1
@@ -712,7 +719,7 @@ The sustained workload stands for full load. It runs all 128 queues with egress 
 Idle and partial-load power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The idle and one-slice limits are set on standard-cell power, clock tree included, as a share of the full-load figure. The full-load figure is the standard-cell power that the sign-off gives for the sustained workload, which is the top's own cells plus four times the slice's. The sign-off takes that activity over the whole run, from reset to the end of the drain, and takes every slice at the activity of ``u_slice0``, the instance that the slice's design file names. The idle and one-slice powers are measured over their power windows, from ``FIGURE power_from_ns`` to ``FIGURE power_to_ns``, at the typical corner with the parasitics of both routed levels. The project's own check traces the whole workload run as well, and its figures for the top and for ``u_slice0`` must agree with the sign-off of the same layouts within 5%. The workload's steady window alone draws more than the whole run, because the opening and the drain are lighter, so a share of the whole run's figure is the stricter one.
+The idle and one-slice limits are set on standard-cell power, clock tree included, as a share of the full-load figure. The full-load figure is the standard-cell power that the sign-off gives for the sustained workload, which is the top's own cells plus four times the slice's. Full load means line rate, so the sign-off takes that activity over the workload's steady window of 12,000 cycles, over which the bench also measures its egress rate. The opening burst, the cycles before completions count and the final drain lie outside it and are lighter. The sign-off takes every slice at the activity of ``u_slice0``, the instance that the slice's design file names. The idle, one-slice and full-load powers are each measured over their power windows, from ``FIGURE power_from_ns`` to ``FIGURE power_to_ns``, at the typical corner with the parasitics of both routed levels. The project's own figures for the top and for ``u_slice0`` at full load must agree with the sign-off of the same layouts within 5%, over a window of the same length.
 
 The budget below rests on an assumed split, made before the first power analysis. At full load each slice takes 21% of the cell power and the top 16%, because the spine's long buses weigh more than the top's cell count. Within a level the clock network (tree, gates and flop clock pins) takes 40%, logic and wires 55% and leakage 5%. With all the gates that synthesis infers closed, about 35% of the clock network's power still flows, in the tree above those gates, the gates themselves and the ungated flops. In the one-slice case the active slice carries a quarter of line rate, which is what a slice carries at full load, so it is taken at its full-load share. The top then carries a quarter of its traffic.
 
@@ -834,7 +841,7 @@ The testbench is self-checking and is written from the interface document and th
      - Every register of every node through the ring: reset values, read and write, clearing writes while counting, the status of a bad address and frames addressed to no node. Then the slice weights, every queue alone, two queues with quanta 1 and 3, and every queue of every slice with ``QUANTUM`` 1 against queues of the default quantum, which must leave it waiting for a refill. Last, in each slice, a WR waits alone on its queue's deficit for about 128 refills, so that only the slice's ``busy`` keeps its clock running.
      - Packet order of each case
    * - ``staging``
-     - Many queues of one slice starting 4,096-byte WRs at once, four WRs with gather lengths 1025, 1023, 1025 and 1023 on queues 0 to 3, and queues whose limit is below their packet's slot count. Then, in every slice, a 2,048-byte packet streams while completion beats of 31 short WRs arrive one a cycle, mostly into one bank, which fills the write buffer to its limit. Every WR drains, and ``STATUS`` shows 64 free slots afterwards.
+     - Many queues of one slice starting 4,096-byte WRs at once, four WRs with gather lengths 1025, 1023, 1025 and 1023 on queues 0 to 3, and queues whose limit is below their packet's slot count. Then, in every slice, a 4,096-byte packet streams while completion beats of 31 short WRs arrive one a cycle, mostly into one bank, which fills the write buffer to its limit. Every WR drains, and ``STATUS`` shows 64 free slots afterwards.
      - Cycles to drain
    * - ``merge``
      - Inline WRs of 256 bytes to one slice, gathered WRs in every WR slot of a slice, packets of several short gather pieces with no gap in ``egress_tvalid``, one-beat reads among short packets, and interleaved eight-beat reads.

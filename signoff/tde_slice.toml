@@ -38,6 +38,11 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# Full load is the workload's steady span at line rate, over which the bench measures its egress rate
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]

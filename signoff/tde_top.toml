@@ -15,6 +15,11 @@ name = "shift"
 sdc = ["constraints/tde_top.shift.sdc"]
 
 [power]
+# Full load is the workload's steady span at line rate, over which the bench measures its egress rate. The opening
+# burst, the ramp before completions count and the final drain lie outside it.
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # Bumps on M9 at a 50 um pitch, VDD and VSS in turn along every row and column. Each point is a top strap of the
 # bump's own net under its 16 um pad; the power grid stage writes them to its report bumps.toml, from the die outline.
 sources.VDD = [

@@ -370,7 +370,7 @@ def read_json(path):
 LEVELS = ("top", "u_slice0", "u_slice1", "u_slice2", "u_slice3")
 
 
-def read_traced_span(folder, run, whole):
+def read_traced_span(folder, run):
     """Return the span in ns that a traced run covered, once its logs show that it covered what it should."""
     try:
         bench = open(os.path.join(folder, "bench.log")).read()
@@ -384,12 +384,6 @@ def read_traced_span(folder, run, whole):
     if not opened or not closed:
         netlist.fail(f"{run}: the traced run did not open and close its trace")
     traced = (int(opened.group(1)) / 1000.0, int(closed.group(1)) / 1000.0)
-    if whole:
-        if "BENCH PASS" not in bench:
-            netlist.fail(f"{run}: the whole traced run did not pass")
-        if traced[0] > 1.0:
-            netlist.fail(f"{run}: the whole run was traced from {traced[0]:.1f} ns, not from the start")
-        return traced
     start_ns, end_ns = read_window(os.path.join(folder, "window.log"))
     printed = (re.findall(r"^FIGURE power_from_ns ([\d.]+)", bench, flags=re.M),
                re.findall(r"^FIGURE power_to_ns ([\d.]+)", bench, flags=re.M))
@@ -401,12 +395,12 @@ def read_traced_span(folder, run, whole):
     return start_ns, end_ns
 
 
-def read_run_power(folder, run, coverage, whole=False):
+def read_run_power(folder, run, coverage):
     """Print the power of one traced run by level and return it in W, or None if poorly traced.
 
     Each level maps to its standard cells, their clock network and leakage, and its SRAM macros by Liberty.
     """
-    span = read_traced_span(folder, run, whole)
+    span = read_traced_span(folder, run)
 
     # Share of pins with an activity of their own
     try:
@@ -461,14 +455,14 @@ def read_run_power(folder, run, coverage, whole=False):
     slices = " ".join(f"{levels[level]['cells'] * 1e3:.2f}" for level in LEVELS[1:])
     macro_total = sum(figures["macros"] for figures in levels.values())
     leakage = sum(figures["leakage"] for figures in levels.values())
-    print(f"power: {run} {'whole run' if whole else 'window'} {span[0]:.1f} to {span[1]:.1f} ns, {percent:.1f}% of "
+    print(f"power: {run} window {span[0]:.1f} to {span[1]:.1f} ns, {percent:.1f}% of "
           f"{pins} pins annotated, parasitics {parasitics.group(1)}")
     print(f"power: {run} standard cells {total * 1e3:.3f} mW (top {levels['top']['cells'] * 1e3:.2f}, slices {slices}; "
           f"clock network {clock_total * 1e3:.2f}, leakage {leakage * 1e3:.3f}), SRAM macros {macro_total * 1e3:.3f} mW")
     if percent < coverage:
         print(f"FAIL {run}: {percent:.1f}% of pins annotated from the trace, at least {coverage:.0f}%")
         return None
-    return {"span": span, "whole": whole, "levels": levels}
+    return {"span": span, "levels": levels}
 
 
 def standard_cells(power):
@@ -526,7 +520,7 @@ def named_slice(path):
 
 # Idle and one-slice standard-cell power against the sign-off's full load
 def command_power(options):
-    full = read_run_power(options.full, "workload", options.coverage, whole=True)
+    full = read_run_power(options.full, "workload", options.coverage)
     idle = read_run_power(options.idle, "idle", options.coverage)
     one_slice = read_run_power(options.one_slice, "one_slice", options.coverage)
     if None in (full, idle, one_slice):

@@ -111,11 +111,10 @@ check-flat-timing:
 
 # Standard-cell power of the idle and one-slice windows against the sign-off's full load
 # Before a level is placed its synthesized netlist stands in, and parasitics are read only when both levels are final.
-# The sign-off takes full-load activity over the whole workload run, so that run is traced whole here, and its
-# figures must agree with each level's sign-off of the same layout.
+# Full load is the workload's steady window, which the sign-off also takes, and this check's figures for it must
+# agree with each level's sign-off of the same layout.
 POWER := $(CHECKS)/power
 POWER_RUNS := workload idle one_slice
-POWER_WHOLE_RUN := workload
 SIGNOFF_RUNS := $(BUILD)/signoff
 POWER_BENCH := rtl/tde_pkg.sv $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 power_netlist = $(firstword $(wildcard $(BUILD)/flow_$(1)/6_final.v $(BUILD)/flow_$(1)/3_4_detail_place.v) $(BUILD)/flow_$(1)/synth/netlist.v)
@@ -152,20 +151,15 @@ $(POWER)/obj/bench: $(POWER)/netlist.v tests/window_main.cpp
 	@$(call window_bench,tde_tb,$(abspath $(POWER_BENCH) tests/cell_models.v tests/power_cells.v $(wildcard models/*.sv)) \
 	  $(POWER)/netlist.v $(KIT_CELL_MODELS),$(abspath tb),$(POWER))
 
-# Each windowed test runs whole and untraced for its window and its checks, then traced over that window alone.
+# Each test runs whole and untraced for its window and its checks, then traced over that window alone.
 check-power: $(POWER)/full/obj/bench $(POWER)/obj/bench
 	@for run in $(POWER_RUNS); do \
 	  rm -rf $(POWER)/$$run && mkdir -p $(POWER)/$$run; \
-	  if [ $$run = $(POWER_WHOLE_RUN) ]; then \
-	    echo "check-power: bench run $$run, traced whole"; \
-	    $(call window_run,$(POWER),+test=$$run +trace_from_ns=0 +trace_to_end +vcd=$(POWER)/$$run/sim.vcd,$(POWER)/$$run/bench.log); \
-	  else \
-	    echo "check-power: bench run $$run, untraced, for its power window"; \
-	    $(call window_run,$(POWER)/full,+test=$$run,$(POWER)/$$run/window.log); \
-	    window=$$(python3 tests/check_targets.py window --log $(POWER)/$$run/window.log) || { echo "$$window"; exit 1; }; \
-	    echo "check-power: bench run $$run, traced over $$window"; \
-	    $(call window_run,$(POWER),+test=$$run $$window +stop_after_ns=100 +vcd=$(POWER)/$$run/sim.vcd,$(POWER)/$$run/bench.log); \
-	  fi; \
+	  echo "check-power: bench run $$run, untraced, for its power window"; \
+	  $(call window_run,$(POWER)/full,+test=$$run,$(POWER)/$$run/window.log); \
+	  window=$$(python3 tests/check_targets.py window --log $(POWER)/$$run/window.log) || { echo "$$window"; exit 1; }; \
+	  echo "check-power: bench run $$run, traced over $$window"; \
+	  $(call window_run,$(POWER),+test=$$run $$window +stop_after_ns=100 +vcd=$(POWER)/$$run/sim.vcd,$(POWER)/$$run/bench.log); \
 	  python3 tests/check_targets.py vcd-names --vcd $(POWER)/$$run/sim.vcd --out $(POWER)/$$run/window.vcd || exit 1; \
 	  rm -f $(POWER)/$$run/sim.vcd; \
 	  echo "check-power: power of the $$run trace at the typical corner"; \

@@ -57,8 +57,7 @@ def read_runs(options):
     """Return each activity's power by level in W."""
     runs = {}
     for activity, _ in ACTIVITIES:
-        power = check_targets.read_run_power(os.path.join(options.runs, activity), activity, options.coverage,
-                                             whole=activity == "workload")
+        power = check_targets.read_run_power(os.path.join(options.runs, activity), activity, options.coverage)
         if power is None:
             sys.exit(1)
         runs[activity] = power
@@ -84,8 +83,7 @@ def add_specified(runs, options):
 
 
 def describe_span(activity, power):
-    kind = "whole run" if power["whole"] else "window"
-    return f"bench test {activity}, {kind} {power['span'][0]:.1f} to {power['span'][1]:.1f} ns"
+    return f"bench test {activity}, window {power['span'][0]:.1f} to {power['span'][1]:.1f} ns"
 
 
 # Power by level for each activity
