@@ -8,6 +8,8 @@ module tde_tb;
 
   localparam int CREDIT_WINDOW = 16;
   localparam int GAP_READY_CYCLES = 8;
+  localparam int GAP_SPAN_LAG = 26;
+  localparam int GAP_SPAN_BEATS = 6;
   localparam int RING_ACCESS_LIMIT = 64;
   localparam int RING_TIMEOUT = 400;
   localparam int PROGRESS_CYCLES = 5000;
@@ -182,7 +184,10 @@ module tde_tb;
   bit quiet_window = 1'b0;
   longint slice_beats [SLICES];
   longint packet_first_beat = 0;
-  longint packet_slice_beats = 0;
+  longint sampled_slice_beats [SLICES];
+  longint feed_excess [SLICES];
+  longint feed_overrun_cycle [SLICES];
+  longint packet_feed_peak = 0;
   int packet_gaps = 0;
 
   // Resets
@@ -562,12 +567,25 @@ module tde_tb;
       stalled_user = ~stalled_user;
     end
 
-    // Check for gaps inside a packet
-    if (in_packet && packet_beat > 0 && inject == "gap" && injecting("gap")) begin
-      valid_seen = 1'b0;
+    // Track each slice's completion surplus over half a span
+    // feed_excess holds the largest (2 * beats - cycles) over the spans that end this cycle.
+    for (int s = 0; s < SLICES; s++) begin
+      feed_excess[s] = (feed_excess[s] > 0 ? feed_excess[s] : 0) + (slice_beats[s] > sampled_slice_beats[s] ? 1 : -1);
+      sampled_slice_beats[s] = slice_beats[s];
+      if (feed_excess[s] >= 2 * GAP_SPAN_BEATS) begin
+        feed_overrun_cycle[s] = cycle;
+      end
     end
-    if (in_packet && packet_beat > 0 && ready_streak >= GAP_READY_CYCLES && valid_seen !== 1'b1) begin
-      packet_gaps++;
+    if (in_packet && packet_beat > 0 && packet_request != null && feed_excess[packet_request.slice] > packet_feed_peak) begin
+      packet_feed_peak = feed_excess[packet_request.slice];
+    end
+
+    // Count gaps inside a packet
+    // A planted gap is counted without hiding the beat, so that the beat checks stay in step and only the gap check fails.
+    if (in_packet && packet_beat > 0 && ready_streak >= GAP_READY_CYCLES) begin
+      if (valid_seen !== 1'b1 || (inject == "gap" && injecting("gap"))) begin
+        packet_gaps++;
+      end
     end
     ready_streak = egress_tready ? ready_streak + 1 : 0;
 
@@ -577,7 +595,7 @@ module tde_tb;
     if (valid_seen === 1'b1 && egress_tready == 1'b1) begin
       if (packet_beat == 0 && packet_request != null) begin
         packet_first_beat = cycle;
-        packet_slice_beats = slice_beats[packet_request.slice];
+        packet_feed_peak = feed_excess[packet_request.slice];
         packet_gaps = 0;
       end
       check_beat();
@@ -671,8 +689,7 @@ module tde_tb;
 
   function automatic void finish_packet();
     GatherEntry entry;
-    longint duration;
-    longint feeding_beats;
+    longint earliest_end;
     in_packet = 1'b0;
     packets_seen++;
     egress_last_cycles.push_back(cycle);
@@ -680,12 +697,14 @@ module tde_tb;
       return;
     end
 
-    // A gap is allowed only while completions for the slice take most cycles
-    duration = cycle - packet_first_beat + 1;
-    feeding_beats = slice_beats[packet_request.slice] - packet_slice_beats;
-    if (packet_gaps > 0 && 2 * feeding_beats <= duration) begin
-      fail($sformatf("%0d gap cycles inside %s while egress_tready was high, with completion beats for its slice in %0d of %0d cycles",
-                     packet_gaps, packet_request.describe(), feeding_beats, duration));
+    // Allow a gap only after completions for the slice could have filled its write buffer
+    earliest_end = packet_first_beat - GAP_SPAN_LAG;
+    if (packet_gaps > 0 && feed_overrun_cycle[packet_request.slice] < earliest_end) begin
+      fail({$sformatf("%0d gap cycles inside %s, cycles %0d to %0d, while egress_tready was high, ", packet_gaps,
+                      packet_request.describe(), packet_first_beat, cycle),
+            $sformatf("but in no span ending from cycle %0d on did completion beats for slice %0d reach half its cycles plus %0d ",
+                      earliest_end, packet_request.slice, GAP_SPAN_BEATS),
+            $sformatf("(largest surplus over half since the first beat: %0.1f beats)", real'(packet_feed_peak) / 2.0)});
     end
     foreach (packet_request.entries[i]) begin
       entry = packet_request.entries[i];
@@ -1383,6 +1402,9 @@ module tde_tb;
     counters = new();
     for (int s = 0; s < SLICES; s++) begin
       slice_beats[s] = 0;
+      sampled_slice_beats[s] = 0;
+      feed_excess[s] = 0;
+      feed_overrun_cycle[s] = -1;
     end
     for (int t = 0; t < TAGS; t++) begin
       tag_busy[t] = 1'b0;

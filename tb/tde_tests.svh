@@ -1090,7 +1090,7 @@ endfunction
 // slot: a one-beat read into row 0, or a two-beat read into rows 0 and 1 whose last beat must wait for its first.
 // All first beats land in even rows and are sent first, so the write buffer fills towards its limit while last
 // beats of the same WRs arrive. The long WR's data is complete and the short WRs' reads are all issued before
-// egress and completions are released in the same cycle. The completions then last for more than half the
+// egress and completions are released in the same cycle. The burst into one bank fills the buffer within the
 // packet, so the packet may have gaps. The host keeps one two-beat read for last, so that the stream ends with a
 // last beat whose first beat is still in a full buffer.
 task automatic test_write_buffer(int slice);
@@ -1106,7 +1106,7 @@ task automatic test_write_buffer(int slice);
   latency_low = 20;
   latency_high = 40;
   egress_hold = 1'b1;
-  streamed = generator.gathered_total(slice * QUEUES_PER_SLICE, 0, MAX_PACKET_BYTES / 2);
+  streamed = generator.gathered_total(slice * QUEUES_PER_SLICE, 0, MAX_PACKET_BYTES);
   send(streamed);
   wait_until_sent(500);
   start = cycle;
@@ -1140,7 +1140,7 @@ task automatic test_write_buffer(int slice);
   wait_drained(5000);
   latency_low = low;
   latency_high = high;
-  $display("staging: slice %0d streamed 2,048 bytes while the beats of %0d short WRs filled its write buffer", slice,
+  $display("staging: slice %0d streamed 4,096 bytes while the beats of %0d short WRs filled its write buffer", slice,
            SHORT_WRS);
 endtask
 
