@@ -165,9 +165,9 @@ mutants:
 
 # Sign-off of every level, the slice first, because the top's checks of its levels and power read the slice's run
 # The top runs even where the slice fails, so that one call reports both levels. The project's own checks of the
-# targets that the sign-off does not measure run beside the slice's sign-off on the same layouts, and the IR check,
-# which reads both runs, comes last.
-OWN_CHECKS := check-power check-flat-timing check-scan check-x check-targets
+# targets that the sign-off does not measure run beside the slice's sign-off on the same layouts. The power traces
+# run there too, but their judgement and the IR check read both sign-off runs, so they come last.
+OWN_CHECKS := check-power-runs check-flat-timing check-scan check-x check-targets
 .PHONY: own-checks
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
@@ -180,6 +180,7 @@ signoff: $(SLICE)/6_final.gds $(SLICE_VIEWS) $(TOP)/6_final.gds
 	signoff run signoff/tde_top.toml --out $(BUILD)/signoff/tde_top -j $(THREADS) --record || status=1; \
 	wait $$own || status=1; \
 	cat $(BUILD)/checks/own_checks.log; \
+	$(MAKE) --no-print-directory check-power-judge || { echo "signoff: check-power failed"; status=1; }; \
 	$(MAKE) --no-print-directory check-ir || { echo "signoff: check-ir failed"; status=1; }; \
 	exit $$status
 

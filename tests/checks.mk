@@ -126,7 +126,7 @@ power_timer = POWER_SLICE_NETLIST=$(POWER)/levels/tde_slice.v POWER_TOP_NETLIST=
   POWER_SDC=constraints/tde_top.func.sdc POWER_SCOPE=TOP/tde_tb/dut POWER_VCD=$(1)/window.vcd POWER_OUT=$(1) \
   $(call analysis,tests/power.tcl,$(1)/timer.log)
 
-.PHONY: check-power check-power-build check-ir
+.PHONY: check-power check-power-build check-power-runs check-power-judge check-ir
 check-power-build: $(POWER)/full/obj/bench $(POWER)/obj/bench
 $(POWER)/bench.inputs: FORCE
 	@mkdir -p $(POWER)
@@ -152,7 +152,9 @@ $(POWER)/obj/bench: $(POWER)/netlist.v tests/window_main.cpp
 	  $(POWER)/netlist.v $(KIT_CELL_MODELS),$(abspath tb),$(POWER))
 
 # Each test runs whole and untraced for its window and its checks, then traced over that window alone.
-check-power: $(POWER)/full/obj/bench $(POWER)/obj/bench
+check-power: check-power-runs
+	@$(MAKE) --no-print-directory check-power-judge
+check-power-runs: $(POWER)/full/obj/bench $(POWER)/obj/bench
 	@for run in $(POWER_RUNS); do \
 	  rm -rf $(POWER)/$$run && mkdir -p $(POWER)/$$run; \
 	  echo "check-power: bench run $$run, untraced, for its power window"; \
@@ -166,6 +168,9 @@ check-power: $(POWER)/full/obj/bench $(POWER)/obj/bench
 	  $(call power_timer,$(POWER)/$$run); \
 	  rm -f $(POWER)/$$run/window.vcd; \
 	done
+
+# Judge the traced runs against the sign-off, once both levels' sign-off runs are there
+check-power-judge:
 	@python3 tests/check_targets.py power --full $(POWER)/workload --idle $(POWER)/idle --one-slice $(POWER)/one_slice \
 	  --layouts $(POWER)/levels/layouts.sha256 --signoff-slice $(SIGNOFF_RUNS)/tde_slice --signoff-top $(SIGNOFF_RUNS)/tde_top
 
