@@ -11,8 +11,8 @@ END_LINE = re.compile(r"^(\S+) \(([^)]*)\)\s+(\S+) \(([^)]*)\)\s+(-?\d+(?:\.\d+)
 FLAT_INPUT = re.compile(r"^flat: input (\S+) sha256 ([0-9a-f]{12})$")
 BUS = re.compile(r"\[\d+\]$")
 PORT_COLUMNS = ["port", "direction", "bits", "setup", "hold", "setup path", "hold path"]
-# Two decimals in every report, so each figure may be off by half a hundredth
-ROUNDING = 0.005
+# Two decimals in every report, so two figures of one slack, each rounded on its own, may differ by a hundredth
+ROUNDING = 0.01 + 1e-9
 
 failures = []
 
