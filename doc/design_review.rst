@@ -1,7 +1,7 @@
 Design review of the transmit data engine
 =========================================
 
-The plan was read twice by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case. Rows R1 to R8 come from the first reading and R9 to R14 from the second. R15 was found while the specification was written. The fixes are in the specification (*Transmit data engine specification*) or in the interface document (*Interface of the transmit data engine*), and the last column names the testbench run that covers it.
+The plan was read twice by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case. Rows R1 to R8 come from the first reading and R9 to R14 from the second. R15 was found while the specification was written, and R19 by the testbench once the design was routed. The fixes are in the specification (*Transmit data engine specification*) or in the interface document (*Interface of the transmit data engine*), and the last column names the testbench run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,8 @@ The plan was read twice by reviewers who had no part in it and had only the requ
      - moderate
      - The first beat of a gathered packet waits until the egress FIFO holds six beats of it (or all of it). Inline-only packets don't wait, so the latency bound is unchanged.
      - ``slow_host``
+   * - R19
+     - The interface allowed gaps inside a packet only while completion beats for its slice took more than half of the packet's cycles. Completion beats of 31 short WRs at one a cycle, their first beats all in one bank, at the start of a 4,096-byte packet left 7 gap cycles while completions took 44 of its 135 cycles.
+     - minor
+     - The design behaves as the specification's write buffer says, so the interface changed. A gap needs a span, ending no earlier than 26 cycles before the packet's first beat, in which completion beats for the slice reached half of its cycles plus six, which follows from the buffer's limit of seven and one write in every two cycles.
+     - ``staging``
