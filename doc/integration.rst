@@ -56,7 +56,7 @@ Clocks
 
 The engine stops and wakes its slices' clocks itself, so you supply ``core_clk`` free-running in functional mode. The two clocks need no phase relation, because every crossing between them passes the engine's synchronizers.
 
-The table gives the insertion delay of each branch as the earliest and latest rising arrival at the clock pins of its registers and SRAMs, and the skew as their difference. A slice's figures count its registers through the top's tree and its own. The arrivals are late ones without derates, from the layouts of commit eb3299b. ``make reports-clock`` writes them for every corner, with the early arrivals and the figures of each level alone.
+The table gives the insertion delay of each branch as the earliest and latest rising arrival at the clock pins of its registers and SRAMs, and the skew as their difference. A slice's figures count its registers through the top's tree and its own. The arrivals are late ones without derates, from the layouts of commit 3cd587c. ``make reports-clock`` writes them for every corner, with the early arrivals and the figures of each level alone.
 
 .. list-table:: Insertion delay and skew (ps)
    :header-rows: 1
@@ -69,28 +69,28 @@ The table gives the insertion delay of each branch as the earliest and latest ri
      - FF skew
    * - ``core_clk``, top
      - 13,489
-     - 750.9 to 789.5
-     - 38.6
-     - 408.2 to 431.0
-     - 22.8
+     - 725.2 to 761.1
+     - 35.9
+     - 396.9 to 418.1
+     - 21.2
    * - ``core_clk``, each slice
      - 16,461
-     - 745.7 to 774.2
-     - 20.6
-     - 403.4 to 426.6
-     - 17.6
+     - 733.0 to 767.3
+     - 23.5
+     - 398.1 to 424.5
+     - 17.7
    * - ``core_clk``, whole engine
      - 79,333
-     - 745.7 to 789.5
-     - 43.8
-     - 403.4 to 431.0
-     - 27.7
+     - 725.2 to 767.3
+     - 42.1
+     - 396.9 to 424.5
+     - 27.6
    * - ``ring_clk``, whole engine
      - 371
-     - 506.7 to 518.1
-     - 11.4
-     - 276.7 to 283.7
-     - 7.0
+     - 455.5 to 470.2
+     - 14.7
+     - 251.3 to 257.1
+     - 5.8
 
 The port budgets below count from the register nearest the mean clock arrival at the engine's registers. The Liberty view holds the insertion delay from each clock pin to the port registers, and you should balance the neighbours' port registers to it.
 
@@ -206,7 +206,7 @@ All ports except the clocks, resets and scan are registered next to their pins. 
 
 The inside figure is the period less the outside delay and the setup uncertainty (30 ps on ``core_clk`` and 150 ps on ``ring_clk``). In scan shift every port has 2,000 ps of the 10,000 ps period outside. Inputs have a minimum delay of 0 ps, so a neighbour's data must not change before the engine's mean clock arrival. Any clock skew between a neighbour and the engine comes out of the outside part. Each data port is timed with a ``BUFx2_ASAP7_75t_R`` as its driver and a 5 fF load, so a neighbour should drive each input with at least that strength and load each output with no more than 5 fF. ``work_tkeep`` is read by nothing and ``scan_en`` is held constant in both modes, so neither is timed.
 
-The outputs' minimum delay of 0 ps also counts from the mean clock arrival. At FF the tightest output path of the engine (``egress_tdata``) holds 14.79 ps of hold slack against it, the 8 ps hold uncertainty already deducted. ``make reports-timing`` checks every budget in both modes at SS and FF, for each level alone and for the engine flat.
+The outputs' minimum delay of 0 ps also counts from the mean clock arrival. At FF the tightest output path of the engine (``egress_tdata``) holds 7.58 ps of hold slack against it, the 8 ps hold uncertainty already deducted. ``make reports-timing`` checks every budget in both modes at SS and FF, for each level alone and for the engine flat.
 
 Configuration ring
 ------------------
@@ -234,7 +234,7 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch and no rete
    * - ``tde_slice``
      - M5
      - vertical
-     - 0.12 um, a pair every 5.4 um, which also take the SRAMs' M4 supply pins
+     - 0.12 um, a pair every 5.4 um, and over each SRAM a pair through its centre and every 2.7 um, which take the SRAMs' M4 supply pins
    * - ``tde_slice``
      - M6
      - horizontal
@@ -258,7 +258,7 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch and no rete
 
 The static drop inside the engine is held to 3% of the supply on each rail at 1.25 times full-load power, which is 2.4% at full-load power. The top takes 1.9% from the bumps to the slices' M6 pins, because its straps carry the current of all four slices, and a slice takes 0.5% from its pins down to its rails. The drop from the package to the bumps is yours and is not part of these figures.
 
-.. list-table:: Static drop at full-load power (sign-off runs 13 and 15 and the project's IR check, estimates)
+.. list-table:: Static drop at full-load power (sign-off runs 19 and 20 and the project's IR check, estimates)
    :header-rows: 1
 
    * - Level
@@ -266,21 +266,21 @@ The static drop inside the engine is held to 3% of the supply on each rail at 1.
      - ``VSS``
      - Limit
    * - ``tde_slice``
-     - 0.487%
-     - 0.447%
+     - 0.288%
+     - 0.288%
      - 0.5%
    * - ``tde_top``
-     - 0.874%
-     - 0.984%
+     - 0.939%
+     - 1.036%
      - 1.9%
    * - Both levels at 1.25 times full load
-     - 1.70%
-     - 1.79%
+     - 1.53%
+     - 1.66%
      - 3%
 
-The slice's figures are at the activity of ``u_slice0``, which the slice's sign-off judges. ``make reports-ir`` puts the busiest slice of the workload at 0.567% on ``VDD``, over its 0.5% share, and both levels together at 1.81% at 1.25 times full load, within the 3%.
+Full load is the sustained workload's steady window at line rate. The slice's figures are at the activity of ``u_slice0``, which the slice's sign-off judges. ``make reports-ir`` gives each slice its own activity and puts the busiest, ``u_slice3``, at 0.339% on both rails, and both levels together at 1.70% on ``VDD`` and 1.72% on ``VSS`` at 1.25 times full load.
 
-The engine draws 217.5 mW at full load by the top's sign-off (each slice at 47.6 mW, SRAMs at their specified powers), which is about 8.0 mA for each of the 39 ``VDD`` bumps at 0.7 V. These figures are estimates, because they rest on the typical-only SRAM views and the specified macro powers. ``make reports-power`` and ``make reports-ir`` give the power and drop at idle and with one slice active as well.
+The engine draws 243.1 mW at full load by the top's sign-off (each slice at 53.2 mW, SRAMs at their specified powers), which is about 8.9 mA for each of the 39 ``VDD`` bumps at 0.7 V. These figures are estimates, because they rest on the typical-only SRAM views and the specified macro powers. ``make reports-power`` and ``make reports-ir`` give the power and drop at idle and with one slice active as well.
 
 Scan
 ----
