@@ -2,7 +2,7 @@
 
 The transmit data engine assembles the egress packets of one 200G RDMA NIC port from the inline bytes of its work requests and from payload that it reads from host memory. It is built in ASAP7 at 1.0 GHz as four hardened slices (`tde_slice`) of 32 send queues each, placed around a spine that holds the shared logic (`tde_top`), with 26 SRAM macros.
 
-**Both levels pass their whole sign-off (SIGNOFF PASS), and every target holds.** One `make signoff` from an empty build folder at commit 3cd587c rebuilt both levels from synthesis, signed off the slice (run 19) and the top (run 20) with their outline goals, and passed every check of the project's own.
+**Both levels pass their whole sign-off (SIGNOFF PASS), and every target holds.** One `make signoff` from an empty build folder at commit 3cd587c rebuilt both levels from synthesis, signed off the slice (run 19) and the top (run 20) with their outline goals, and passed every check of the project's own. The release bars of the sign-off then passed on the same layouts (runs 21 and 22), and the release is tagged `v1.0`, with its notes in doc/release.rst.
 
 ![Routed slice](doc/images/tde_slice.png)
 
@@ -61,7 +61,6 @@ The RTL is frozen at commit 97e59b5. One change followed, with its reason in its
 - The egress gap rule of the interface counts 26 cycles of lag and six beats of surplus from the staging write buffer. Both come from the specification and from simulation, and neither was tried at a tighter value.
 - DRC ran on the windows that the sign-off drew at its default seed (381 of the top's 1,904 windows and 76 of the slice's 378). Other seeds were not run.
 - Every timing figure through an SRAM, and every power and IR figure, rests on the kit's typical-only SRAM views and on the specification's macro powers, so these figures are estimates.
-- Release 1.0 is not made: the `--release` runs, the release notes and the tag are still to come.
 
 ## Build and test
 
@@ -80,4 +79,4 @@ The tools that run each step, and their versions, are listed in tools/README.rst
 
 A stage runs again only when the content of one of its inputs changes. Build results go to build/, which you can link to a folder outside the checkout.
 
-The specification, the interface, the integration notes and the design review are in doc/. The runs that decided something are recorded in runs/, with excerpts of the sign-off reports in runs/excerpts.
+The specification, the interface, the integration notes, the design review and the release notes are in doc/. The runs that decided something are recorded in runs/, with excerpts of the sign-off reports in runs/excerpts.
