@@ -207,12 +207,13 @@ ci:
 # Checks of targets outside the sign-off
 include tests/checks.mk
 
-# Hand-off views and the reports of timing, clocks, power and drop for idle, one slice and full load
+# Hand-off views and the reports of timing, clocks, the clock tree and hold buffers, power and drop for idle, one slice and full load
 include flow/handoff.mk
 include tests/reports_timing.mk
+include tests/reports_tree.mk
 include tests/reports_power.mk
 .PHONY: reports
-reports: reports-timing reports-clock reports-power reports-ir
+reports: reports-timing reports-clock reports-tree reports-power reports-ir
 
 # Pictures for the documents, drawn from each level's routed DEF
 doc/images/%.png: $(BUILD)/flow_%/6_final.def flow/picture.tcl
