@@ -10,10 +10,42 @@ set_routing_layers -signal $min_signal_layer-$max_layer -clock $min_clock_layer-
 set_dont_use $repair_dont_use
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Build the tree
-# Skew is bounded, so that the builder does not spend it on timing. The SRAM clock pins stay on the clock net: this
-# builder hangs them on leaves of the register tree, within the registers' spread of arrival.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -sink_clustering_enable
+# Build the tree to the clock gates
+# The tree is built on the clock ports' own nets, so that each clock gate is a leaf and drives its registers directly.
+# Without that, the builder put a leaf buffer behind almost every gate, 1,410 of them in the slice.
+set roots [lmap clock $tree_clocks { get_full_name [get_nets -of_objects [get_ports $clock]] }]
+set tree_options [list -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -clk_nets $roots]
+clock_tree_synthesis {*}$tree_options
+
+# Size the clock gates by their edges, then build the tree again
+# A gate's load is known only once its input has a real edge. Each round steps the gates whose output is slower than
+# clock_gate_slew to the next size, and the tree is then built again over the new input pins.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+foreach gate $gates {
+  $gate swapMaster [$db findMaster [lindex $clock_gate_sizes 0]]
+}
+for {set round 0} {$round < [llength $clock_gate_sizes]} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach gate $gates {
+    set size [lsearch $clock_gate_sizes [[$gate getMaster] getName]]
+    if {$size < [llength $clock_gate_sizes] - 1 && [get_property [get_pins [$gate getName]/GCLK] slew_max] > $clock_gate_slew} {
+      $gate swapMaster [$db findMaster [lindex $clock_gate_sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  puts "clock gates: round $round resized $resized of [llength $gates]"
+  if {!$resized} break
+}
+
+# Legalize the resized gates, those held at the clock root too
+set held [lmap gate $gates { expr {[$gate getPlacementStatus] eq "FIRM" ? $gate : [continue]} }]
+foreach gate $held { $gate setPlacementStatus PLACED }
+detailed_placement
+foreach gate $held { $gate setPlacementStatus FIRM }
+clock_tree_synthesis {*}$tree_options
 
 # Time port budgets against the built tree
 # The constraints are read again once the wires are estimated, so that each port counts from its clock's mean arrival

@@ -21,6 +21,13 @@ read_sdc $env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 report_stage global_route_first
 
+# Widen the hold window of the listed inputs
+# Routed input nets read up to 11 ps faster than their estimate here, and the engine's flat timing counts inputs from
+# a register that is clocked about 5 ps sooner than this level's. These inputs are repaired against an earlier minimum.
+foreach {clock margin patterns} $port_hold_margin {
+  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] [get_ports $patterns]
+}
+
 # Repair on the routed estimate, then route the changes
 global_route -start_incremental
 repair_timing -setup
@@ -93,6 +100,11 @@ foreach name [dict keys $drivers] {
     }
   }
 }
+
+# Repair hold again
+# A moved input cell now stands at its pin, so its path to the register is shorter than the repair above saw.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

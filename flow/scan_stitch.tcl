@@ -28,21 +28,48 @@ set ports [lsort -integer $ports]
 set chains([lindex $chain_clocks 0]) [expr {[llength $ports] - [llength $chain_clocks] + 1}]
 foreach clock [lrange $chain_clocks 1 end] { set chains($clock) 1 }
 
+# Group the flops by the clock gate that drives them
+# Flops behind one gate share its clock edge, so a chain that keeps them together needs few hold buffers on its shift
+# paths. A flop that no gate drives forms a group of its own.
+proc clock_gate {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} { return [[$driver getInst] getName] }
+  return ""
+}
+proc gate_groups {members} {
+  set groups [dict create]
+  foreach entry $members {
+    set gate [clock_gate [lindex $entry 2]]
+    if {$gate eq ""} { set gate "flop:[[lindex $entry 2] getName]" }
+    dict lappend groups $gate $entry
+  }
+  return [lmap {gate entries} $groups {
+    set count [llength $entries]
+    set x [expr {[::tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 0 }]] / $count}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 1 }]] / $count}]
+    list $x $y $entries
+  }]
+}
+
 # Order each chain by location
-# Flops are cut into upright strips, west to east. A chain climbs the west half of its strip and comes down the east half,
-# so that both of its ends lie near the port edge.
+# Gate groups are cut into upright strips, west to east. A chain climbs the west half of its strip and comes down the
+# east half, so that both of its ends lie near the port edge.
 set order {}
 foreach clock $chain_clocks {
-  set members [lsort -integer -index 0 $flops($clock)]
-  set count [llength $members]
+  set groups [lsort -integer -index 0 [gate_groups $flops($clock)]]
+  set count [llength $flops($clock)]
   set per_chain [expr {($count + $chains($clock) - 1) / $chains($clock)}]
   if {$per_chain > $chain_limit} { error "scan: $count $clock flops need chains of $per_chain, over $chain_limit" }
+  set members [concat {*}[lmap group $groups { lsort -integer -index 1 [lindex $group 2] }]]
   for {set chain 0} {$chain < $chains($clock)} {incr chain} {
     set strip [lrange $members [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set half [expr {[llength $strip] / 2}]
-    set up [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-    lappend order [lmap entry [concat $up $down] { lindex $entry 2 }]
+    set up [lsort -integer -index 1 [gate_groups [lrange $strip 0 [expr {$half - 1}]]]]
+    set down [lsort -integer -decreasing -index 1 [gate_groups [lrange $strip $half end]]]
+    set sequence [concat \
+      {*}[lmap group $up { lsort -integer -index 1 [lindex $group 2] }] \
+      {*}[lmap group $down { lsort -integer -decreasing -index 1 [lindex $group 2] }]]
+    lappend order [lmap entry $sequence { lindex $entry 2 }]
   }
 }
 

@@ -6,10 +6,10 @@ set block_lefs {}
 set block_views {}
 
 # Floorplan
-# Scan, repair, hold buffers and the clock tree add 11% to the cell area of the scan netlist (9,759 um2 at
-# floorplan against 10,848 um2 routed, taps aside, at RTL freeze).
+# Scan, repair, hold buffers and the clock tree add 5.5% to the cell area of the scan netlist (9,758 um2 at
+# floorplan against 10,292 um2 routed, taps aside, with the tree built to the clock gates).
 set utilization 0.54
-set cell_growth 1.11
+set cell_growth 1.055
 set width_over_height 2.0
 set core_margin 1.08
 set tap_distance 25
@@ -71,11 +71,16 @@ set clock_wire_layer M5
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # Clock tree and repair
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# The tree takes LVT buffers, and the gates at its leaves LVT gates, which save a quarter of the insertion delay.
+set tree_clocks {core_clk ring_clk}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_gate_slew 80
 set clock_max_skew 30
 # Hold is repaired to 15 ps over the limit, because extracted wires and the flat timing of the top read a few ps worse.
 set hold_margin 15
 set hold_setup_margin 0
+set port_hold_margin {}
 
 # Routing and fill
 set route_adjustment 0.25
