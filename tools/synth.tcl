@@ -33,7 +33,8 @@ set_design_rules -same_polarity
 set_reset_inputs $env(SYNTH_RESETS)
 
 # Gate clocks of enabled registers
-set_clock_gating -cells ICGx2_ASAP7_75t_R
+# A gate takes up to 32 flops of one enable, so that the tree drives fewer gates; the layout sizes them.
+set_clock_gating -cells ICGx2_ASAP7_75t_R -max_bits 32
 
 # Constraints and build
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
