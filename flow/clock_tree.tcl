@@ -14,7 +14,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The tree is built on the clock ports' own nets, so that each clock gate is a leaf and drives its registers directly.
 # Without that, the builder put a leaf buffer behind almost every gate, 1,410 of them in the slice.
 set roots [lmap clock $tree_clocks { get_full_name [get_nets -of_objects [get_ports $clock]] }]
-set tree_options [list -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $clock_max_skew -clk_nets $roots]
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -clk_nets $roots]
 clock_tree_synthesis {*}$tree_options
 
 # Size the clock gates by their edges, then build the tree again
@@ -40,11 +40,27 @@ for {set round 0} {$round < [llength $clock_gate_sizes]} {incr round} {
   if {!$resized} break
 }
 
+# Give a tree of its own to each gate that is still too slow at its largest size
+estimate_parasitics -placement
+set largest [lindex $clock_gate_sizes end]
+set behind {}
+foreach gate $gates {
+  if {[[$gate getMaster] getName] eq $largest && [get_property [get_pins [$gate getName]/GCLK] slew_max] > $clock_gate_slew} {
+    lappend behind [get_full_name [get_nets -of_objects [get_pins [$gate getName]/GCLK]]]
+  }
+}
+puts "clock gates: [llength $behind] with a tree behind them"
+
 # Legalize the resized gates, those held at the clock root too
 set held [lmap gate $gates { expr {[$gate getPlacementStatus] eq "FIRM" ? $gate : [continue]} }]
 foreach gate $held { $gate setPlacementStatus PLACED }
 detailed_placement
 foreach gate $held { $gate setPlacementStatus FIRM }
+
+# Build the trees behind the slow gates first, so that the tree above balances their delay
+if {[llength $behind]} {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -clk_nets $behind
+}
 clock_tree_synthesis {*}$tree_options
 
 # Time port budgets against the built tree

@@ -6,10 +6,10 @@ set block_lefs {}
 set block_views {}
 
 # Floorplan
-# Scan, repair, hold buffers and the clock tree add 5.5% to the cell area of the scan netlist (9,758 um2 at
-# floorplan against 10,292 um2 routed, taps aside, with the tree built to the clock gates).
+# Scan, repair, hold buffers and the clock tree add 10% to the cell area of the scan netlist (9,587 um2 at
+# floorplan against 10,698 um2 routed, taps aside, with gates of up to 32 flops and the trees behind them).
 set utilization 0.54
-set cell_growth 1.055
+set cell_growth 1.10
 set width_over_height 2.0
 set core_margin 1.08
 set tap_distance 25
@@ -74,8 +74,11 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 # The tree takes LVT buffers, and the gates at its leaves LVT gates, which save a quarter of the insertion delay.
 set tree_clocks {core_clk ring_clk}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set clock_gate_slew 80
+# Gates are sized until their edge at SS, as placement estimates it, is under this. Routed, the widest gates read up
+# to 1.3 times that at TT, against the 60 ps limit there, and a gate still slower at its largest size gets a tree.
+set clock_gate_slew 50
 set clock_max_skew 30
 # Hold is repaired to 15 ps over the limit, because extracted wires and the flat timing of the top read a few ps worse.
 set hold_margin 15

@@ -84,11 +84,14 @@ set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # Clock tree and repair
 # The tree takes LVT buffers, and the gates at its leaves LVT gates, which save a quarter of the insertion delay.
-# BUFx16f drives the trunk from the west pin to the slices' gates, 50 ps sooner than BUFx12.
+# A BUFx16f at the root drives the trunk from the west pin toward the slices' gates.
 set tree_clocks {core_clk ring_clk}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set clock_gate_slew 80
+# Gates are sized until their edge at SS, as placement estimates it, is under this. Routed, the widest gates read up
+# to 1.3 times that at TT, against the 60 ps limit there, and a gate still slower at its largest size gets a tree.
+set clock_gate_slew 50
 set clock_max_skew 30
 # Hold is repaired to 15 ps over the limit, because extracted wires read a few ps worse than the estimates.
 set hold_margin 15
