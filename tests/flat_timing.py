@@ -9,8 +9,8 @@ from pathlib import Path
 SUMMARY_LINE = re.compile(r"^(worst slack|tns) (max|min) (\S+)$")
 END_LINE = re.compile(r"^(\S+) \(([^)]*)\)\s+(\S+) \(([^)]*)\)\s+(-?\d+(?:\.\d+)?)$")
 SLICE = re.compile(r"^(u_slice\d+)/")
-# Two decimals in every report, so each figure may be off by half a hundredth
-ROUNDING = 0.005
+# Two decimals in every report, so each figure may be off by half a hundredth and two of one slack by a hundredth
+ROUNDING = 0.01 + 1e-9
 
 failures = []
 
