@@ -23,7 +23,7 @@ report_stage global_route_first
 
 # Widen the hold window of the listed inputs
 # Routed input nets read up to 11 ps faster than their estimate here, and the engine's flat timing counts inputs from
-# a register that is clocked about 5 ps sooner than this level's. These inputs are repaired against an earlier minimum.
+# a register that is clocked sooner than this level's. These inputs are repaired against an earlier minimum.
 foreach {clock margin patterns} $port_hold_margin {
   set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] [get_ports $patterns]
 }

@@ -97,8 +97,10 @@ set clock_max_skew 30
 set hold_margin 15
 set hold_setup_margin 10
 # Inputs whose hold is repaired to this many ps more, as clock, margin and port patterns
+# At FF the slices' registers arrive about 17 ps before the top's, so flat timing counts the core_clk inputs from an
+# earlier register than this level does.
 set port_hold_margin {
-  core_clk 15 {work_* cpl_* read_ready egress_tready}
+  core_clk 30 {work_* cpl_* read_ready egress_tready}
   ring_clk 15 {ring_in_* ring_rst_n}
 }
 
