@@ -100,7 +100,7 @@ set hold_setup_margin 10
 # At FF the slices' registers arrive about 17 ps before the top's, so flat timing counts the core_clk inputs from an
 # earlier register than this level does.
 set port_hold_margin {
-  core_clk 30 {work_* cpl_* read_ready egress_tready}
+  core_clk 30 {work_* cpl_* read_ready egress_tready core_rst_n}
   ring_clk 15 {ring_in_* ring_rst_n}
 }
 
