@@ -6,7 +6,7 @@ import sys
 
 import netlist
 
-CHAIN_GATES = re.compile(r"(BUF|INV|HB|ASSIGN)")
+CHAIN_GATES = re.compile(r"(BUF|INV|CKINV|HB|ASSIGN)")
 
 
 def next_stage(module, net, blocks):
