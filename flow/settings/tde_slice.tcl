@@ -50,7 +50,9 @@ set straps {
   M5 0.12 0.072 0.300
   M6 0.288 0.096 0.513
 }
-set strap_pitches {M5 5.4 M6 5.4}
+# M5 pairs stand every 2.7 um. At 5.4 um a row that starts beside an SRAM's halo can have its nearest strap over the
+# halo, where no rail lies, and two leaf clock buffers at such a row end dropped 0.55%.
+set strap_pitches {M5 2.7 M6 5.4}
 set macro_straps {M5 0.12 0.072 2.7}
 set cut_pitch {}
 set supply_pin_layer M6
