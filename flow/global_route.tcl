@@ -69,11 +69,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Strengthen the drivers of loads near the slew limit
-# Repair after the tree does not revisit slew, and extracted wires read up to 5% slower than this estimate. A driver
-# whose load sees more than 288 ps, 90% of the kit's limit, takes the next drive strength of its own cell. Flops are
-# barred from repair, so their masters are replaced here directly.
+# Repair after the tree does not revisit slew, and extracted wires read slower than this estimate. A driver whose load
+# sees more than drive_slew_limit takes the next drive strength of its own cell. Flops are barred from repair, so
+# their masters are replaced here directly.
 estimate_parasitics -global_routing
-set_max_transition 288 [current_design]
+set_max_transition $drive_slew_limit [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
