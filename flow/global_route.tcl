@@ -72,11 +72,15 @@ foreach bterm [$block getBTerms] {
 # Repair after the tree does not revisit slew, and extracted wires read slower than this estimate. A driver whose load
 # sees more than drive_slew_limit takes the next drive strength of its own cell. Flops are barred from repair, so
 # their masters are replaced here directly.
+# Nets held constant by case analysis, such as the scan enable, carry no slew in this session, so their case is lifted
+# while the violators are collected.
 estimate_parasitics -global_routing
 set_max_transition $drive_slew_limit [current_design]
+foreach port $slew_case_ports { unset_case_analysis [get_ports $port] }
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set violators [sta::redirect_string_end]
+foreach port $slew_case_ports { set_case_analysis 0 [get_ports $port] }
 set drivers {}
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
   set net [get_nets -of_objects [get_pins -quiet $pin]]

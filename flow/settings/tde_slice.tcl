@@ -91,5 +91,7 @@ set port_hold_margin {}
 set route_adjustment 0.25
 # Drivers whose load sees more than this, 90% of the kit's 320 ps, take the next drive strength at global route.
 set drive_slew_limit 288
+# Ports whose case analysis is lifted while slews are checked
+set slew_case_ports {}
 # Fill takes each threshold's own cells, because a gap may only take the implant of the cells beside it.
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

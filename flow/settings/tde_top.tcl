@@ -106,8 +106,10 @@ set port_hold_margin {
 
 # Routing and fill
 set route_adjustment 0.25
-# Drivers whose load sees more than this, 75% of the kit's 320 ps, take the next drive strength at global route.
-# At 288 ps, the top's scan enable net behind rebuffer302 routed to 341 ps.
-set drive_slew_limit 240
+# Drivers whose load sees more than this, 90% of the kit's 320 ps, take the next drive strength at global route.
+set drive_slew_limit 288
+# Ports whose case analysis is lifted while slews are checked. The scan enable is constant in both modes, so its
+# buffer tree showed no slew there, and a BUFx2 on it drove 15 pins at 341 ps.
+set slew_case_ports {scan_en}
 # Fill takes each threshold's own cells, because a gap may only take the implant of the cells beside it.
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
