@@ -1,7 +1,7 @@
 Integrating the transmit data engine
 ====================================
 
-The transmit data engine (``tde_top``) is a hard block that assembles the egress packets of one 200G port, and the NIC places two copies. Each copy has one supply, two clocks and its own bumps. Four hardened slices sit two above and two below a spine that runs the width of the block and holds the shared logic. The host-side ports face west, toward the host interface and the work-request source, and the egress faces east, toward the packet builder. The configuration ring and scan enter on the south edge. The block measures 553.07 x 336.69 um.
+The transmit data engine (``tde_top``) is a hard block that assembles the egress packets of one 200G port, and the NIC places two copies. Each copy has one supply, two clocks and its own bumps. Four hardened slices sit two above and two below a spine that runs the width of the block and holds the shared logic. The host-side ports face west, toward the host interface and the work-request source, and the egress faces east, toward the packet builder. The configuration ring and scan enter on the south edge. The block measures 549.07 x 334.53 um.
 
 The ports and their protocols are specified in *Interface of the transmit data engine*, and the floorplan and supply in the sections "Floorplan" and "Power and supply" of *Transmit data engine specification*. This guide gives what you must provide around the block and what you receive from it.
 
@@ -22,7 +22,7 @@ Every signal pin lies on the block's edge. The top routes its signals on M1 to M
      - ``work_*``, ``read_*``, ``cpl_*``, ``core_clk``, ``core_rst_n``
      - 651
      - M4 and M6
-     - Within the spine, 139.30 to 197.40 um above the south edge
+     - Within the spine, 138.48 to 196.58 um above the south edge
    * - East
      - ``egress_*``
      - 307
@@ -52,11 +52,11 @@ Clocks
      - 200 MHz, asynchronous to ``core_clk``
      - 100 MHz
 
-``core_clk`` runs from its pin to a root at the centre of the spine. There the top holds one clock gate for each slice, with its enable flop beside it, and each gate drives a trunk to its slice's clock pin at the middle of the slice's port edge. The top's own flops hang on a separate branch, which is balanced to the slices' insertion delay. Inside both levels, the registers with enables sit behind clock gates that synthesis infers. ``ring_clk`` reaches the ring node of the top and of each slice with no gate at the root.
+``core_clk`` runs from its pin to a root at the centre of the spine. There the top holds one clock gate for each slice, with its enable flop beside it, and each gate drives a trunk to its slice's clock pin at the middle of the slice's port edge. The top's own flops hang on a separate branch, which is balanced to the slices' insertion delay. Inside both levels, the registers with enables sit behind clock gates that synthesis infers, each for up to 32 flops of one enable. The tree of each level ends at these gates: a gate drives its flops directly, or through a small tree of its own where its flops are too many or too far apart for one gate. The tree's buffers and gates are LVT cells. ``ring_clk`` reaches the ring node of the top and of each slice with no gate at the root.
 
 The engine stops and wakes its slices' clocks itself, so you supply ``core_clk`` free-running in functional mode. The two clocks need no phase relation, because every crossing between them passes the engine's synchronizers.
 
-The table gives the insertion delay of each branch as the earliest and latest rising arrival at the clock pins of its registers and SRAMs, and the skew as their difference. A slice's figures count its registers through the top's tree and its own. The arrivals are late ones without derates, from the layouts of commit 3cd587c. ``make reports-clock`` writes them for every corner, with the early arrivals and the figures of each level alone.
+The table gives the insertion delay of each branch as the earliest and latest rising arrival at the clock pins of its registers and SRAMs, and the skew as their difference. A slice's figures count its registers through the top's tree and its own. The arrivals are late ones without derates, from the layouts of commit 5de5d10. ``make reports-clock`` writes them for every corner, with the early arrivals and the figures of each level alone.
 
 .. list-table:: Insertion delay and skew (ps)
    :header-rows: 1
@@ -69,28 +69,28 @@ The table gives the insertion delay of each branch as the earliest and latest ri
      - FF skew
    * - ``core_clk``, top
      - 13,489
-     - 725.2 to 761.1
-     - 35.9
-     - 396.9 to 418.1
-     - 21.2
+     - 549.5 to 588.3
+     - 38.8
+     - 326.5 to 358.4
+     - 31.9
    * - ``core_clk``, each slice
      - 16,461
-     - 733.0 to 767.3
-     - 23.5
-     - 398.1 to 424.5
-     - 17.7
+     - 514.4 to 557.8
+     - 39.1
+     - 309.5 to 340.3
+     - 27.7
    * - ``core_clk``, whole engine
      - 79,333
-     - 725.2 to 767.3
-     - 42.1
-     - 396.9 to 424.5
-     - 27.6
+     - 514.4 to 588.3
+     - 73.8
+     - 309.5 to 358.4
+     - 48.9
    * - ``ring_clk``, whole engine
      - 371
-     - 455.5 to 470.2
-     - 14.7
-     - 251.3 to 257.1
-     - 5.8
+     - 353.2 to 372.2
+     - 19.0
+     - 211.2 to 223.6
+     - 12.4
 
 The port budgets below count from the register nearest the mean clock arrival at the engine's registers. The Liberty view holds the insertion delay from each clock pin to the port registers, and you should balance the neighbours' port registers to it.
 
@@ -206,7 +206,7 @@ All ports except the clocks, resets and scan are registered next to their pins. 
 
 The inside figure is the period less the outside delay and the setup uncertainty (30 ps on ``core_clk`` and 150 ps on ``ring_clk``). In scan shift every port has 2,000 ps of the 10,000 ps period outside. Inputs have a minimum delay of 0 ps, so a neighbour's data must not change before the engine's mean clock arrival. Any clock skew between a neighbour and the engine comes out of the outside part. Each data port is timed with a ``BUFx2_ASAP7_75t_R`` as its driver and a 5 fF load, so a neighbour should drive each input with at least that strength and load each output with no more than 5 fF. ``work_tkeep`` is read by nothing and ``scan_en`` is held constant in both modes, so neither is timed.
 
-The outputs' minimum delay of 0 ps also counts from the mean clock arrival. At FF the tightest output path of the engine (``egress_tdata``) holds 7.58 ps of hold slack against it, the 8 ps hold uncertainty already deducted. ``make reports-timing`` checks every budget in both modes at SS and FF, for each level alone and for the engine flat.
+The outputs' minimum delay of 0 ps also counts from the mean clock arrival. At FF the tightest output path of the engine (``egress_tdata``) holds 33.68 ps of hold slack against it, the 8 ps hold uncertainty already deducted. The inputs are tighter: the top's registers arrive about 30 ps after the slices' ones, so an input into the top has the least hold slack, +1.34 ps at FF on ``scan_in[155]``, against at least +9.75 ps at every other end. ``make reports-timing`` checks every budget in both modes at SS and FF, for each level alone and for the engine flat.
 
 Configuration ring
 ------------------
@@ -234,7 +234,7 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch and no rete
    * - ``tde_slice``
      - M5
      - vertical
-     - 0.12 um, a pair every 5.4 um, and over each SRAM a pair through its centre and every 2.7 um, which take the SRAMs' M4 supply pins
+     - 0.12 um, a pair every 2.7 um, and over each SRAM a pair through its centre and every 2.7 um, which take the SRAMs' M4 supply pins
    * - ``tde_slice``
      - M6
      - horizontal
@@ -242,7 +242,7 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch and no rete
    * - ``tde_top``
      - M1, M2, M5, M6
      - as in the slice
-     - The grid of the spine and the channel
+     - The grid of the spine and the channel, as in the slice but with M5 pairs every 5.4 um
    * - ``tde_top``
      - M7
      - vertical
@@ -258,7 +258,7 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch and no rete
 
 The static drop inside the engine is held to 3% of the supply on each rail at 1.25 times full-load power, which is 2.4% at full-load power. The top takes 1.9% from the bumps to the slices' M6 pins, because its straps carry the current of all four slices, and a slice takes 0.5% from its pins down to its rails. The drop from the package to the bumps is yours and is not part of these figures.
 
-.. list-table:: Static drop at full-load power (sign-off runs 19 and 20 and the project's IR check, estimates)
+.. list-table:: Static drop at full-load power (sign-off runs 29 and 31 and the project's IR check, estimates)
    :header-rows: 1
 
    * - Level
@@ -270,17 +270,17 @@ The static drop inside the engine is held to 3% of the supply on each rail at 1.
      - 0.288%
      - 0.5%
    * - ``tde_top``
-     - 0.939%
-     - 1.036%
+     - 0.968%
+     - 1.087%
      - 1.9%
    * - Both levels at 1.25 times full load
-     - 1.53%
-     - 1.66%
+     - 1.57%
+     - 1.72%
      - 3%
 
-Full load is the sustained workload's steady window at line rate. The slice's figures are at the activity of ``u_slice0``, which the slice's sign-off judges. ``make reports-ir`` gives each slice its own activity and puts the busiest, ``u_slice3``, at 0.339% on both rails, and both levels together at 1.70% on ``VDD`` and 1.72% on ``VSS`` at 1.25 times full load.
+Full load is the sustained workload's steady window at line rate. The slice's figures are at the activity of ``u_slice0``, which the slice's sign-off judges. ``make reports-ir`` gives each slice its own activity and puts the busiest, ``u_slice3``, at 0.339% on both rails, and both levels together at 1.86% on ``VDD`` and 1.90% on ``VSS`` at 1.25 times full load.
 
-The engine draws 243.1 mW at full load by the top's sign-off (each slice at 53.2 mW, SRAMs at their specified powers), which is about 8.9 mA for each of the 39 ``VDD`` bumps at 0.7 V. These figures are estimates, because they rest on the typical-only SRAM views and the specified macro powers. ``make reports-power`` and ``make reports-ir`` give the power and drop at idle and with one slice active as well.
+The engine draws 234.1 mW at full load by the top's sign-off (each slice at 51.5 mW, SRAMs at their specified powers), which is about 8.6 mA for each of the 39 ``VDD`` bumps at 0.7 V. These figures are estimates, because they rest on the typical-only SRAM views and the specified macro powers. ``make reports-power`` and ``make reports-ir`` give the power and drop at idle and with one slice active as well.
 
 Scan
 ----

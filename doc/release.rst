@@ -1,3 +1,156 @@
+Release 1.1 of the transmit data engine
+=======================================
+
+Release 1.1 recovers power and insertion delay in the clock trees and in the hold buffering of release 1.0, with the same RTL and testbench. It is tagged ``v1.1``. The slice's layout and sign-off come from one ``make signoff`` run from an empty build folder at commit 9b2a38c (run 29). The top was laid out again and signed off at commit 5de5d10 (run 31), after a fix to the slew of its scan enable, which leaves the slice's layout as it was.
+
+What changed
+------------
+
+- The clock tree of each level is built on the clock ports' own nets and ends at the clock gates, which drive their flops directly. Release 1.0 put a leaf buffer, mostly a BUFx12, behind almost every gate.
+- The tree's buffers and the gates are LVT cells. The gates are sized by their output edge, and a gate that is still too slow at ICGx5 gets a small tree of its own, which the tree above balances.
+- Synthesis puts up to 32 flops of one enable behind a gate, in place of twelve, so the slice's tree drives 1,127 gates in place of 1,767 and the top's 480 in place of 1,161.
+- Scan chains keep the flops of each gate together, so that shift paths mostly run between flops that share a clock edge.
+- The slice's outline was derived again from its cell area, and the top was rebuilt around it. The slice's M5 supply straps stand every 2.7 um.
+- The top's inputs are repaired for hold against an earlier minimum delay than the constraints give, in the flow only, because flat timing counts them from an earlier register.
+
+The RTL, the testbench, the constraints and the port budgets are those of release 1.0.
+
+Targets
+-------
+
+Every figure is measured as release 1.0 measured it: the same workload over the bench's steady window from ``power_from_ns`` to ``power_to_ns``, the same sign-offs, own checks and ``make reports``, on the final layouts of each release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.0
+     - Release 1.1 target
+     - Release 1.1
+     - Met
+   * - Full-load standard-cell power by the sign-offs (top and four slices)
+     - 54.59 mW
+     - at most 50.2 mW
+     - 45.54 mW mW
+     - yes
+   * - Clock network dynamic power at full load (``make reports-power``)
+     - 28.84 mW
+     - at most 24.5 mW
+     - 20.34 mW
+     - yes
+   * - Idle standard-cell power
+     - 5.71 mW
+     - at most 5.14 mW, and within 15% of full load
+     - 4.37 mW, 9.6% of full load
+     - yes
+   * - One slice at a quarter rate, standard cells
+     - 19.41 mW
+     - at most 17.47 mW, and within 40% of full load
+     - 16.03 mW, 35.2% of full load
+     - yes
+   * - ``core_clk`` insertion at SS, late mean without derates
+     - slice 407.1 ps, top's registers 748.4 ps
+     - slice at most 300 ps, top's registers at most 600 ps
+     - slice 272.5 ps, top's registers 570.1 ps
+     - yes
+   * - Flat setup at SS, both modes
+     - +8.71 ps
+     - no less
+     - +33.31 ps
+     - yes
+   * - Flat hold at FF, both modes
+     - +7.58 ps
+     - no less
+     - +1.34 ps
+     - no
+   * - Slice outline and utilization
+     - 266.22 x 133.11 um, 35,437 um2, 54.0%
+     - derived from the new cell area, within 35,500 um2 and 53.5% to 55%
+     - 264.60 x 132.30 um, 35,007 um2, 53.7%
+     - yes
+   * - Top outline
+     - 553.07 x 336.69 um, 186,212 um2
+     - rebuilt around the slice, within 186,500 um2
+     - 549.07 x 334.53 um, 183,681 um2
+     - yes
+   * - Setup at SS, hold at FF, each level
+     - slice +39.5 and +12.7 ps, top +16.7 and +10.7 ps
+     - no negative slack
+     - slice +45.3 and +12.1 ps, top +10.3 ps and +6.1 ps
+     - yes
+   * - SLVT cells, clock cells counted
+     - 0%
+     - at most 28%
+     - 0% (LVT 8.1% slice, 16.2% top)
+     - yes
+   * - Flops behind a clock gate of their level
+     - slice 96.6%, top 98.3%
+     - at least 92%
+     - slice 96.6%, top 98.4%
+     - yes
+   * - Static drop at full load
+     - slice 0.288%, top 1.036% (worst rail)
+     - slice 0.5%, top 1.9%
+     - slice 0.288%, top 1.087% (worst rail)
+     - yes
+   * - Drop of both levels at 1.25 times full load
+     - 1.53% on ``VDD``, 1.66% on ``VSS``
+     - at most 3% per rail
+     - 1.57% on ``VDD``, 1.72% on ``VSS``
+     - yes
+   * - Scan chains
+     - 176, longest 471
+     - at most 500 flops, one domain each
+     - 176, longest 471, every chain shifts
+     - yes
+   * - Egress throughput
+     - 32.0 bytes a cycle
+     - at least 31.68
+     - 32.0
+     - yes
+   * - Inline latency
+     - 16 cycles
+     - at most 16
+     - 16
+     - yes
+   * - Channel between the slices
+     - 11.12 um
+     - at most 12 um
+     - 11.02 um
+     - yes
+
+Power and drop are estimates, because they rest on the kit's typical-only SRAM views and on the macro powers of the specification.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - 29
+     - ``signoff run signoff/tde_slice.toml --record``, within ``make signoff`` from an empty build folder at commit 9b2a38c
+     - SIGNOFF PASS, 28 checks passed
+   * - 31
+     - ``signoff run signoff/tde_top.toml --record`` on the same build, at commit 5de5d10, whose top was laid out again after the slew fix
+     - SIGNOFF PASS, 29 checks passed
+
+The slice's layout of run 29 is the one that commit 5de5d10 builds: its DEF is byte for byte the same, and its GDS was not written again. The project's own checks ran in the ``make signoff`` of run 29 and again on the top of run 31, and passed: flat timing, scan shift through all 176 chains, the four-state run, the targets of gating, threshold voltages, utilization and channels, power at idle and with one slice active, and the drop of both levels at 1.25 times full load.
+
+DRC ran on the slice at three more window seeds (``--only drc --seed 1``, ``2`` and ``3``), each on 76 of the slice's 378 windows, with no violation. With the default seed of run 29, the deck has checked 187 distinct windows of the slice. The top's DRC ran at its default seed only, on 374 of its 1,870 windows; its other seeds did not fit in the session.
+
+Open items
+----------
+
+- Flat hold at FF is +1.34 ps, on ``scan_in[155]``, under release 1.0's +7.58 ps, so this target is missed. The top's registers arrive about 30 ps after the slices' registers, flat timing counts the top's inputs from a slice register, and the repair at global route reads long input nets up to 25 ps slower than they route. Three margins on the top's inputs each moved the worst end to another input. A hold repair on the routed database with extracted wires fits the cause.
+- The release runs of the sign-off (``signoff run ... --release``) did not run on release 1.1. They compare every figure with the committed run record, which was complete only after run 31.
+- The top's hold buffers on input paths rose from 2,975 to 5,319, because those inputs are repaired against a 30 ps earlier minimum; the top's other hold buffers fell from 3,626 to 624, and the slice's from 6,011 to 3,301.
+- Surviving mutants: four of 30 and four of 20 on the slice's draw, three of 30 and two of 20 on the top's, as in release 1.0.
+- The bench's unknown-value checks of reads, egress and the ring cannot fire in a two-state simulator. The four-state run covers the control outputs only.
+- The SRAMs are the kit's abstracts, with no layout and typical-only timing. You must replace them with memories of the same footprint, pins and timing.
+
 Release 1.0 of the transmit data engine
 =======================================
 

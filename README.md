@@ -2,64 +2,70 @@
 
 The transmit data engine assembles the egress packets of one 200G RDMA NIC port from the inline bytes of its work requests and from payload that it reads from host memory. It is built in ASAP7 at 1.0 GHz as four hardened slices (`tde_slice`) of 32 send queues each, placed around a spine that holds the shared logic (`tde_top`), with 26 SRAM macros.
 
-**Both levels pass their whole sign-off (SIGNOFF PASS), and every target holds.** One `make signoff` from an empty build folder at commit 3cd587c rebuilt both levels from synthesis, signed off the slice (run 19) and the top (run 20) with their outline goals, and passed every check of the project's own. The release bars of the sign-off then passed on the same layouts (runs 21 and 22), and the release is tagged `v1.0`, with its notes in doc/release.rst.
+**Release 1.1 passes the whole sign-off at both levels (SIGNOFF PASS).** It takes power and insertion delay out of the clock trees and the hold buffering of release 1.0, with the same RTL and testbench. The clock trees end at the clock gates and use LVT cells, synthesis puts up to 32 flops behind a gate, and the scan chains keep each gate's flops together. `make signoff` from an empty build folder at commit 9b2a38c rebuilt both levels from synthesis, signed off the slice (run 29) and passed every own check that did not need the top's report. Its top sign-off was killed when the machine ran out of memory, and run again on the same build it failed the slew of one scan-enable net (run 30). Commit 5de5d10 fixed that net in the flow. The slice it builds is the same, and the top, laid out again, passed its whole sign-off (run 31), followed by the own checks on the new top. The release notes, with release 1.0 against 1.1 for every target, are in doc/release.rst.
 
 ![Routed slice](doc/images/tde_slice.png)
 
-The routed slice, 266.22 x 133.11 um, with its signal wires: the four staging SRAMs stand in a row at the north-east, the inline and gather SRAMs at the west, and every port on the south edge. The top's picture is doc/images/tde_top.png. Both are drawn by `make pictures` from the routed DEFs.
+The routed slice, 264.60 x 132.30 um, with its signal wires: the four staging SRAMs stand in a row at the north-east, the inline and gather SRAMs at the west, and every port on the south edge. The top's picture is doc/images/tde_top.png. Both are drawn by `make pictures` from the routed DEFs.
 
 ## Targets
 
-Every figure comes from that `make signoff` run (runs/README.rst has the records, and runs/excerpts the report lines):
+Every figure comes from these runs (runs/README.rst has the records, and runs/excerpts the report lines):
 
-- **slice sign-off**: run 19, `signoff run signoff/tde_slice.toml --record` (SIGNOFF PASS);
-- **top sign-off**: run 20, `signoff run signoff/tde_top.toml --record` (SIGNOFF PASS);
-- **checks**: the project's own checks in the same run (`check-power`, `check-flat-timing`, `check-scan`, `check-x`, `check-targets`, `check-ir`);
+- **slice sign-off**: run 29, `signoff run signoff/tde_slice.toml --record` within `make signoff` at commit 9b2a38c (SIGNOFF PASS);
+- **top sign-off**: run 31, `signoff run signoff/tde_top.toml --record` at commit 5de5d10 on the same slice (SIGNOFF PASS);
+- **checks**: the project's own checks (`check-power-runs`, `check-flat-timing`, `check-scan`, `check-x`, `check-targets`) by `make own-checks` on the layouts of run 31, and `check-power-judge` and `check-ir` after it;
 - **reports**: `make reports` on the same layouts, whose summaries are in runs/excerpts/reports.txt.
 
 Figures that rest on the SRAMs' typical-only timing views and on the macro powers of the specification are estimates. Full load is the sustained workload's steady window of 12,000 cycles at line rate, at both levels and in the power check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | slice +39.5 ps, top +16.7 ps (estimates) | slice sign-off, top sign-off |
-| Hold, every corner | 8 ps uncertainty | slice +12.7 ps, top +10.7 ps, at FF (estimates) | slice sign-off, top sign-off |
-| Scan shift mode | 100 MHz on both clocks | setup slice +7.51 ns, top +7.32 ns; hold as in functional mode | slice sign-off, top sign-off |
-| Flat timing across both levels | no negative slack, both modes, SS and FF | func setup +8.71 ps at SS, hold +7.58 ps at FF; shift +7,295 ps and +7.58 ps | checks |
+| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | slice +45.3 ps, top +10.3 ps (estimates) | slice sign-off, top sign-off |
+| Hold, every corner | 8 ps uncertainty | slice +12.1 ps, top +6.1 ps, at FF (estimates) | slice sign-off, top sign-off |
+| Scan shift mode | 100 MHz on both clocks | setup slice +7.61 ns, top +7.32 ns; hold as in functional mode | slice sign-off, top sign-off |
+| Flat timing across both levels | no negative slack, both modes, SS and FF; release 1.1 aims at no less than 1.0's +8.71 ps and +7.58 ps | func setup +33.31 ps at SS, hold +1.34 ps at FF (under 1.0's figure, a listed miss); shift +7,303 ps and +1.34 ps | checks |
+| `core_clk` insertion at SS, late mean without derates | release 1.1: slice at most 300 ps, top's registers at most 600 ps | slice 272.5 ps, top's registers 570.1 ps | reports |
+| Clock network power at full load | release 1.1: at most 24.5 mW | 20.34 mW (28.84 in 1.0) | checks |
 | Full scan, chains | at most 500 flops, one domain each | 36 chains a slice, 176 in all, longest 471, every chain shifts | checks |
-| Slice utilization | 54% | 54.0% (35,437 um2 die against the 35,500 um2 goal) | slice sign-off |
-| Top outline | four slices, 60 um spine, channel at most 12 um | 553.07 x 336.69 um, 186,212 um2 against the 186,500 um2 goal | top sign-off |
-| Channel between slices | at most 12 um | 11.12 um | checks |
-| SLVT cells | at most 28% | 0% (LVT 3.8% slice, 14.4% top) | checks |
-| Flops behind a clock gate of their level | at least 92% | slice 96.6%, top 98.3% | checks |
-| Static IR drop at full-load power | slice 0.5%, top 1.9% | slice 0.288% (VDD and VSS), top 0.939% on VDD and 1.036% on VSS (estimates) | slice sign-off, top sign-off |
-| Static IR drop at 1.25 x full load, both levels added | at most 3% per rail | VDD 1.53%, VSS 1.66% from the sign-off runs; 1.70% and 1.72% by `make reports-ir` with each slice at its own activity (estimates) | checks |
-| Idle standard-cell power, clock tree included | at most 15% of full load, no SRAM enable | 10.5% (5.71 of 54.59 mW); no SRAM enable in the window | checks |
-| One slice at a quarter rate | at most 40% of full load, no macro of an idle slice enabled | 35.6% (19.41 of 54.59 mW); no macro of an idle slice enabled | checks |
+| Slice utilization | 54% (53.5% to 55%) | 53.7% (35,007 um2 die against the 35,500 um2 goal) | slice sign-off |
+| Top outline | four slices, 60 um spine, channel at most 12 um | 549.07 x 334.53 um, 183,681 um2 against the 186,500 um2 goal | top sign-off |
+| Channel between slices | at most 12 um | 11.02 um | checks |
+| SLVT cells | at most 28% | 0% (LVT 8.1% slice, 16.2% top) | checks |
+| Flops behind a clock gate of their level | at least 92% | slice 96.6%, top 98.4% | checks |
+| Static IR drop at full-load power | slice 0.5%, top 1.9% | slice 0.288% (VDD and VSS), top 0.968% on VDD and 1.087% on VSS (estimates) | slice sign-off, top sign-off |
+| Static IR drop at 1.25 x full load, both levels added | at most 3% per rail | VDD 1.57%, VSS 1.72% from the sign-off runs; 1.86% and 1.90% by `make reports-ir` with each slice at its own activity (estimates) | checks |
+| Full-load standard-cell power, top and four slices | release 1.1: at most 50.2 mW | 45.54 mW (54.59 in 1.0) | slice sign-off, top sign-off |
+| Idle standard-cell power, clock tree included | at most 15% of full load, no SRAM enable; release 1.1: at most 5.14 mW | 9.6% (4.37 of 45.54 mW); no SRAM enable in the window | checks |
+| One slice at a quarter rate | at most 40% of full load, no macro of an idle slice enabled; release 1.1: at most 17.47 mW | 35.2% (16.03 of 45.54 mW); no macro of an idle slice enabled | checks |
 | Egress throughput, host latency 500 to 1,000 cycles | at least 31.68 bytes a cycle | 32.0 | top sign-off (bench) |
 | Inline-only packet, WR accepted to first egress beat | at most 16 cycles | 16, at every size from 1 to 256 bytes, slice running or stopped | top sign-off (bench) |
-| Size | about 112,000 placed cells in the plan | 47,696 cells a slice and 27,872 at the top after synthesis (218,656 in all); 59,850 and 48,269 placed without fill and taps; both size checks pass | slice sign-off, top sign-off |
+| Size | about 112,000 placed cells in the plan | 47,216 cells a slice and 27,254 at the top after synthesis; 56,462 and 43,871 placed without fill and taps; both size checks pass | slice sign-off, top sign-off |
 | RTL coverage | 90% of lines and branches | top 99.6% of lines, 99.2% of branches; slice 99.6% and 99.4% | top sign-off, slice sign-off |
 | Mutants | 85% of 30, 70% of 20 in control logic | top draw 27 of 30 and 18 of 20; slice draw 26 of 30 and 16 of 20 | top sign-off, slice sign-off |
 
-The full load of the power targets is the sign-off's standard-cell power of the workload's steady window: the top's 18.57 mW plus four times the slice's 9.00 mW, 54.59 mW.
+The full load of the power targets is the sign-off's standard-cell power of the workload's steady window: the top's 16.46 mW plus four times the slice's 7.27 mW, 45.54 mW.
 
 ## RTL freeze
 
-The RTL is frozen at commit 97e59b5. One change followed, with its reason in its commit: commit d341d9a makes the assertions wait for four reset cycles in a row, because the top's sign-off (run 9) failed gatesim from the seed2 start. It touches assertions only, and both synthesized netlists are byte-identical to those of the freeze. The routed design uses these outlines:
+The RTL is frozen at commit 97e59b5. One change followed, with its reason in its commit: commit d341d9a makes the assertions wait for four reset cycles in a row, because the top's sign-off (run 9) failed gatesim from the seed2 start. It touches assertions only. Release 1.1 changes no RTL. Its synthesis puts up to 32 flops of one enable behind a clock gate in place of twelve, so the netlists differ from those of the freeze in their clock gates alone, and the placed slice is proved equal to the RTL by `make equivalence-slice`. The routed design uses these outlines:
 
 | Level | Die (um) | Area (um2) | Utilization |
 |---|---|---|---|
-| `tde_slice` | 266.22 x 133.11 | 35,437 | 54.0% by the sign-off (cells with taps 11,019 um2 and macros 7,535 um2 over a 264.06 x 130.95 um core) |
-| `tde_top` | 553.07 x 336.69 | 186,212 | 82.5% by the sign-off, each slice counted as a macro |
+| `tde_slice` | 264.60 x 132.30 | 35,007 | 53.7% by the sign-off (cells with taps 10,681 um2 and macros 7,535 um2 over a 262.44 x 130.14 um core) |
+| `tde_top` | 549.07 x 334.53 | 183,681 | 82.4% by the sign-off, each slice counted as a macro |
 
 ## Open items
 
-- The top's setup at SS is +16.7 ps by the sign-off and +8.71 ps by flat timing, on the completion-data inputs, where the port budget and the hold buffers meet. Its hold at FF is +10.7 ps. Inline latency sits exactly at its 16-cycle limit.
-- The slice's sign-off judges power and drop at the activity of `u_slice0`, the instance that its design file names. `make reports-ir` gives each slice's drop at its own activity: the busiest, `u_slice3`, drops 0.339% on both rails at full load, within the 0.5% share.
-- Surviving mutants: three of 30 and two of 20 on the top's draw, four and four on the slice's, each with the reason that no port shows it in runs/README.rst. Four of them (top 5, 22 and 108, slice 4) only keep a slice clock running. The project's slice clock watch in `make check-bench-faults` fails them, but the sign-off's bench may not reach inside the design, so it cannot count them.
+- Flat hold at FF is +1.34 ps, on `scan_in[155]`, under release 1.0's +7.58 ps. The top's registers arrive about 30 ps after the slices' ones, so flat timing counts the top's inputs from an earlier register than the top's own timing does, and the repair at global route sees long input nets up to 25 ps slower than they route. Margins of 15 and then 30 ps on the inputs each moved the worst end to another input. A hold repair on the routed database with extracted wires would fit the cause, and was not written for this release.
+- The release runs of the sign-off (`signoff run ... --release`) were not run on release 1.1. They compare every figure with the committed run record, which was complete only after run 31, and did not fit in the session after it.
+- DRC ran on the slice at three more window seeds besides the default, 187 distinct windows of its 378 in all, with no violation. The top's DRC ran at its default seed only (374 of its 1,870 windows); its other seeds did not fit in the session.
+- The top's hold buffers on input paths rose from 2,975 to 5,319, because those inputs are repaired against a 30 ps earlier minimum. Its other hold buffers fell from 3,626 to 624, and the slice's from 6,011 to 3,301.
+- The slice's sign-off judges power and drop at the activity of `u_slice0`, the instance that its design file names. `make reports-ir` gives each slice's drop at its own activity.
+- Surviving mutants: four of 30 and four of 20 on the slice's draw, three of 30 and two of 20 on the top's, each with the reason that no port shows it in runs/README.rst. The project's slice clock watch in `make check-bench-faults` fails those that only keep a slice clock running, but the sign-off's bench may not reach inside the design, so it cannot count them.
 - The bench's unknown-value checks of reads, egress and the ring (`unknown_read`, `unknown_egress`, `unknown_ring`) cannot fire in the two-state simulator. The four-state run of `check-x` covers the control outputs but carries no read or ring traffic.
 - The egress gap rule of the interface counts 26 cycles of lag and six beats of surplus from the staging write buffer. Both come from the specification and from simulation, and neither was tried at a tighter value.
-- DRC ran on the windows that the sign-off drew at its default seed (381 of the top's 1,904 windows and 76 of the slice's 378). Other seeds were not run.
+- The unit tables of the specification come from release 1.0's synthesis, whose gates held at most twelve flops.
 - Every timing figure through an SRAM, and every power and IR figure, rests on the kit's typical-only SRAM views and on the specification's macro powers, so these figures are estimates.
 
 ## Build and test
@@ -75,7 +81,7 @@ The tools that run each step, and their versions, are listed in tools/README.rst
 | `make check-scan check-x check-targets check-flat-timing check-power check-ir` | The project's own checks of the targets that the sign-off does not measure |
 | `make check-faults`, `make check-bench-faults` | Each own check on its bad input, and each of the bench's planted faults in its run, with the slice clock watch |
 | `make handoff` | The hand-off views of both levels from the final databases: GDS, LEF, Liberty for each corner, netlists, SPEF and constraints, checked against each other |
-| `make reports` | Timing of each mode, level and corner and flat, clock insertion and skew, and power and static drop at idle, one slice and full load |
+| `make reports` | Timing of each mode, level and corner and flat, clock insertion and skew, the clock trees by level with the hold buffers by the pins that they feed, and power and static drop at idle, one slice and full load |
 
 A stage runs again only when the content of one of its inputs changes. Build results go to build/, which you can link to a folder outside the checkout.
 
