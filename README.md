@@ -57,7 +57,7 @@ The RTL is frozen at commit 97e59b5. One change followed, with its reason in its
 
 ## Open items
 
-- Flat hold at FF is +1.34 ps, on `scan_in[155]`, under release 1.0's +7.58 ps. The top's registers arrive about 30 ps after the slices' ones, so flat timing counts the top's inputs from an earlier register than the top's own timing does, and the repair at global route sees long input nets up to 25 ps slower than they route. Margins of 15 and then 30 ps on the inputs each moved the worst end to another input. A hold repair on the routed database with extracted wires would fit the cause, and was not written for this release.
+- Flat hold at FF is +1.34 ps, on `scan_in[155]`, under release 1.0's +7.58 ps, and stays in signoff/pending as `engine:flat_hold`. The top's registers arrive about 30 ps after the slices' ones, so flat timing counts the top's inputs from an earlier register than the top's own timing does, and the repair at global route sees long input nets up to 25 ps slower than they route. Margins of 15 and then 30 ps on the inputs each moved the worst end to another input. A hold repair on the routed database with extracted wires would fit the cause, and was not written for this release.
 - The release runs of the sign-off (`signoff run ... --release`) were not run on release 1.1. They compare every figure with the committed run record, which was complete only after run 31, and did not fit in the session after it.
 - DRC ran on the slice at three more window seeds besides the default, 187 distinct windows of its 378 in all, with no violation. The top's DRC ran at its default seed only (374 of its 1,870 windows); its other seeds did not fit in the session.
 - The top's hold buffers on input paths rose from 2,975 to 5,319, because those inputs are repaired against a 30 ps earlier minimum. Its other hold buffers fell from 3,626 to 624, and the slice's from 6,011 to 3,301.
