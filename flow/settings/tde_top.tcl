@@ -98,11 +98,16 @@ set hold_margin 15
 set hold_setup_margin 10
 # Inputs whose hold is repaired to this many ps more, as clock, margin and port patterns
 # At FF the slices' registers arrive about 17 ps before the top's, so flat timing counts the core_clk inputs from an
-# earlier register than this level does.
-set port_hold_margin {
-  core_clk 30 {work_* cpl_* read_ready egress_tready core_rst_n}
-  ring_clk 15 {ring_in_* ring_rst_n}
+# earlier register than this level does. That holds for the scan inputs of the top's own core-domain chains too,
+# ports 144 to 174: the slices' 4 x 36 chains come first, and the last chain is the ring domain's.
+set core_scan_inputs {}
+for {set index 144} {$index <= 174} {incr index} {
+  lappend core_scan_inputs "scan_in\[$index\]"
 }
+set port_hold_margin [list \
+  core_clk 30 [list work_* cpl_* read_ready egress_tready core_rst_n {*}$core_scan_inputs] \
+  ring_clk 15 {ring_in_* ring_rst_n} \
+]
 
 # Routing and fill
 set route_adjustment 0.25
