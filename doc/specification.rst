@@ -282,7 +282,7 @@ The slice clock enable is set the cycle after the header enters dispatch, at lea
 Floorplan
 ---------
 
-Utilization at both levels is the standard-cell area (taps included, fill and decap not) plus the macro area, over the core area. The sizes below are measured on the synthesized netlists of commit d341d9a, which differs from the RTL freeze at commit 97e59b5 only in its assertions, and on the routed slice. The die size follows from the slice outline.
+Utilization at both levels is the standard-cell area (taps included, fill and decap not) plus the macro area, over the core area. The sizes below are measured on the synthesized netlists of release 1.1 at commit d0324f3 and on the routed slice of that commit. Its RTL is that of the freeze at commit 97e59b5, and its netlists differ from those of release 1.0 in their clock gates only. The die size follows from the slice outline.
 
 Cells by unit
 ~~~~~~~~~~~~~
@@ -300,86 +300,86 @@ Each combinational cell is counted in the unit of the nearest register or macro 
      - Macro area (um2)
    * - ``u_table``
      - WR table
-     - 9,414
-     - 1,969.7
+     - 9,236
+     - 1,916.5
      - 4,692
      -
    * - ``u_staging``
      - Staging pool and its write buffer
-     - 5,587
-     - 1,110.3
+     - 5,484
+     - 1,079.9
      - 2,330
      - 5,617.9
    * - ``u_intake``
      - Intake
-     - 4,550
-     - 979.0
+     - 4,412
+     - 946.8
      - 2,450
      -
    * - ``u_prefetch``
      - Prefetch
-     - 5,679
-     - 926.8
+     - 5,747
+     - 925.1
      - 1,400
-     -
-   * - ``u_egress``
-     - Egress FIFO
-     - 4,661
-     - 883.6
-     - 2,015
      -
    * - ``u_arbiter``
      - Queue arbiter
-     - 6,466
-     - 863.7
+     - 6,499
+     - 861.9
      - 628
+     -
+   * - ``u_egress``
+     - Egress FIFO
+     - 4,551
+     - 854.7
+     - 2,015
      -
    * - ``u_merge``
      - Byte merge
-     - 4,826
-     - 750.9
+     - 4,785
+     - 740.6
      - 943
      -
    * - ``u_sequencer``
      - Transmit sequencer
-     - 2,397
-     - 346.6
+     - 2,400
+     - 340.9
      - 367
      -
    * - ``u_inline``
      - Inline buffer
-     - 1,640
-     - 257.9
+     - 1,624
+     - 256.1
      - 535
      - 1,556.1
    * - ``u_config``
      - Slice configuration registers
-     - 812
-     - 188.0
+     - 791
+     - 185.9
      - 512
      -
    * - ``u_ring``
      - Ring node
-     - 544
-     - 81.4
+     - 598
+     - 85.4
      - 99
      -
    * - ``u_gather``
      - Gather store
-     - 79
-     - 4.2
+     - 77
+     - 4.1
      - 0
      - 361.2
    * - ``u_holding_sync``
      - Synchronizer of the ring node's holding level
-     - 5
+     - 4
      - 0.8
      - 2
      -
    * - Slice level
      - Port input registers, reset registers and ``busy``
-     - 602
-     - 171.6
+     - 574
+     - 164.1
      - 540
      -
    * - Output ports
@@ -390,8 +390,8 @@ Each combinational cell is counted in the unit of the nearest register or macro 
      -
    * - Total
      -
-     - 47,696
-     - 8,554.7
+     - 47,216
+     - 8,382.7
      - 16,513
      - 7,535.2
 
@@ -406,50 +406,50 @@ Each combinational cell is counted in the unit of the nearest register or macro 
      - Macro area (um2)
    * - ``u_egress_arbiter``
      - Egress arbiter, its buffer for each slice and the output stage
-     - 14,051
-     - 3,324.0
+     - 13,598
+     - 3,194.9
      - 8,598
      -
    * - ``u_dispatch``
      - Dispatch
-     - 4,064
-     - 817.2
+     - 4,036
+     - 796.4
      - 1,978
      -
    * - ``u_completion_router``
      - Completion router
-     - 2,417
-     - 484.5
+     - 2,351
+     - 465.3
      - 1,393
      -
    * - ``u_tag_allocator``
      - Tag allocator and the tag-context macros
-     - 3,242
-     - 425.5
+     - 3,148
+     - 418.4
      - 549
      - 1,404.5
    * - ``u_read_arbiter``
      - Read-request arbiter
-     - 1,617
-     - 334.2
+     - 1,602
+     - 325.0
      - 807
      -
    * - ``u_ring_node``
      - Ring node
-     - 349
-     - 50.3
+     - 346
+     - 48.9
      - 94
      -
    * - ``u_top_config``
      - Top configuration registers
-     - 224
-     - 35.9
+     - 252
+     - 36.3
      - 64
      -
    * - ``u_slice_clock_control``
      - Slice clock gates and their enables
-     - 209
-     - 29.9
+     - 225
+     - 31.1
      - 52
      -
    * - ``u_reset_control``
@@ -460,8 +460,8 @@ Each combinational cell is counted in the unit of the nearest register or macro 
      -
    * - Top level
      - Registers of the ring ports
-     - 145
-     - 25.9
+     - 142
+     - 25.1
      - 68
      -
    * - Output ports
@@ -478,17 +478,17 @@ Each combinational cell is counted in the unit of the nearest register or macro 
      -
    * - Total
      -
-     - 27,872
-     - 5,603.1
+     - 27,254
+     - 5,417.1
      - 13,626
      - 1,404.5
 
-The slice's flops take more than half of its cell area, and the WR table, staging pool, intake, prefetch and egress FIFO hold 78% of them. At the top the egress arbiter holds 63% of the flops. With four slices and the top, the engine has 218,656 cells after synthesis.
+The slice's flops take more than half of its cell area, and the WR table, staging pool, intake, prefetch and egress FIFO hold 78% of them. At the top the egress arbiter holds 63% of the flops. With four slices and the top, the engine has 216,118 cells after synthesis.
 
 Slice outline
 ~~~~~~~~~~~~~
 
-The slice core is sized from the cell area of the scan netlist at floorplan (9,759 um2, each flop counted at the area of its scan twin). That area is multiplied by 1.11, the growth to the routed cell area that was measured at the RTL freeze. The taps and macros are added, the sum is divided by 54%, and the core is made a 2:1 rectangle whose height snaps to the nearest whole row. The routed slice then measures:
+The slice core is sized from the cell area of the scan netlist at floorplan (9,587 um2, each flop counted at the area of its scan twin). That area is multiplied by 1.10, the growth that the flow allows for scan, repair, hold buffers and the clock tree, which gives 10,545 um2. The taps that whole rows of a first estimate would hold (6,227 taps, 182 um2) and the macros (7,535 um2) are added, and the sum of 18,262 um2 divided by 54% gives a core of 33,818 um2. A 2:1 core of that area would be 130.04 um high, or 481.6 rows of 0.27 um, and its height snaps to the nearest whole row, 482 rows. The die adds 1.08 um margins and is exactly twice as wide as it is high. The routed slice then measures:
 
 .. list-table::
    :header-rows: 1
@@ -497,8 +497,8 @@ The slice core is sized from the cell area of the scan netlist at floorplan (9,7
      - Area (um2)
      - Basis
    * - Standard cells with taps
-     - 11,127
-     - 63,682 cells placed in the routed slice, fill and decap not counted
+     - 10,793
+     - 60,280 cells placed in the routed slice, 3,818 of them taps, fill and decap not counted
    * - Staging macros
      - 5,618
      - Four 256x128 of 16.72 x 84.0 um
@@ -509,25 +509,25 @@ The slice core is sized from the cell area of the scan netlist at floorplan (9,7
      - 361
      - One 128x64 of 16.72 x 21.6 um
    * - Cells and macros
-     - 18,662
+     - 18,328
      -
-   * - Core at 54.0% utilization
-     - 34,578
-     - 264.06 x 130.95 um, 485 rows
+   * - Core at 53.7% utilization
+     - 34,154
+     - 262.44 x 130.14 um, 482 rows
    * - Die
-     - 35,436
-     - 266.22 x 133.11 um, 1.08 um margins
+     - 35,007
+     - 264.60 x 132.30 um, 1.08 um margins
 
-The routed utilization must lie between 53.5% and 55%. Snapping the core to whole rows moves it by up to half a row, about 0.1 points, and the repair buffers that the layout adds vary by about one point from the measured growth.
+The routed utilization must lie between 53.5% and 55%. Snapping the core to whole rows moves it by up to half a row, about 0.1 points, and the repair buffers that the layout adds vary by about one point from the assumed growth. In the routed slice the cells without taps take 10,682 um2, 1.114 times the area at floorplan, and the rows that the macros cut hold fewer taps than the estimate.
 
 The macros fill 22% of the core, and the cells take 41% of the area that the macros leave. That room is needed for the 256-bit buses at the port edge and in the byte merge.
 
 Slice arrangement
 ~~~~~~~~~~~~~~~~~
 
-The slice's long edges are horizontal, and all its ports sit on the south edge, on M3 and M5. The slice has 1,029 signal pins, one for every 0.26 um of the 266 um edge, which the two layers hold at 36 and 48 nm pitch with free tracks between pins. The port registers line the south edge.
+The slice's long edges are horizontal, and all its ports sit on the south edge, on M3 and M5. The slice has 1,029 signal pins, one for every 0.26 um of the 264.6 um edge, which the two layers hold at 36 and 48 nm pitch with free tracks between pins. The port registers line the south edge.
 
-The four staging macros are 84 um tall and stand as columns against the north edge. Their pins are on M4 along one long side, and they are placed R0 or MY so that the pins face the sequencer and the completion write buffer. The band of about 20 um between the columns and the south edge carries the port registers and the wires to the pins. The inline buffer and gather store sit near the intake, close to the work pins. The queue state and the queue arbiter are placed as one region, because the one-cycle pick spans all 32 queues. Gaps between macros are either closed down to their halos or at least 14 um wide, so that the rows beside a macro have room for taps.
+The four staging macros are 84 um tall and stand as columns against the north edge. Their pins are on M4 along one long side, and they are placed R0 or MY so that the pins face the sequencer and the completion write buffer. The band of about 44 um between the columns and the south edge carries the port registers and the wires to the pins. The inline buffer and gather store sit near the intake, close to the work pins. The queue state and the queue arbiter are placed as one region, because the one-cycle pick spans all 32 queues. Gaps between macros are either closed down to their halos or at least 14 um wide, so that the rows beside a macro have room for taps.
 
 Top arrangement
 ~~~~~~~~~~~~~~~
@@ -560,7 +560,7 @@ The slices block M1 to M6, M7 is vertical, and M8 and M9 carry no signal. A west
 Spine height
 ~~~~~~~~~~~~
 
-The spine's height is set by its horizontal wires, not by its cells. The top's 27,872 cells (5,603 um2 after synthesis) and two tag-context macros (1,405 um2) take 7,008 um2, which is 27% of a 430 x 60 um spine. The worst cut is at the centre, between the west and east slices.
+The spine's height is set by its horizontal wires, not by its cells. The top's 27,254 cells (5,417 um2 after synthesis) and two tag-context macros (1,405 um2) take 6,822 um2, which is 21% of the 546.9 x 60.2 um spine. The worst cut is at the centre, between the west and east slices.
 
 .. list-table:: Wires across the centre cut of the spine
    :header-rows: 1
@@ -600,7 +600,7 @@ A spine of height ``h`` um has ``h / 0.048`` tracks on M4 and ``h / 0.064`` on M
 Die
 ~~~
 
-The die is two slice widths and the channel wide, and two slice heights and the spine high, with margins of 4 to 6 um at the edges. With the 266.22 x 133.11 um slice, 4.05 um between each slice and the core edge and a 10.8 um channel, it is 553.07 x 336.69 um (186,212 um2), under the 186,500 um2 goal.
+The die is two slice widths and the channel wide, and two slice heights and the spine high. With the 264.60 x 132.30 um slice it is 549.07 x 334.53 um (183,681 um2), under the 186,500 um2 goal. The slices stand about 4.1 um from the core's west and south edges, with an 11.02 um channel between west and east and the 60.21 um spine between south and north. The east slices end 2.59 um from the core's east edge and the north ones 3.51 um from its north edge, because the floorplan sizes the core from the slice's width and height in whole microns (264 x 132 um). The 4.05 um margin and 10.8 um channel that the layout settings give therefore hold on the west and south sides only, and the die is 1.19 um narrower and 0.54 um lower than they would make it.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -618,7 +618,7 @@ Routing layers
      - Signals on M3 and M5 at the south edge, supply on M6
    * - ``tde_top``
      - M1 to M7
-     - The slice's grid in the spine and channel, M7, M8 and M9 straps over the whole die
+     - M1 and M2 rails and M5 and M6 straps in the spine and channel, M7, M8 and M9 straps over the whole die
      - West and east on M4 and M6, south on M5 and M7, bumps on M9
 
 M8 and M9 carry no signal at either level.
@@ -626,7 +626,7 @@ M8 and M9 carry no signal at either level.
 Power and supply
 ----------------
 
-The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit on M9 at 50 um pitch over the whole outline and alternate between ``VDD`` and ``VSS`` along each row and column. The 553.07 x 336.69 um die has 77 bump sites, 39 of ``VDD`` and 38 of ``VSS``, and each slice lies under about 15 of them.
+The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit on M9 at 50 um pitch over the whole outline and alternate between ``VDD`` and ``VSS`` along each row and column. The 549.07 x 334.53 um die has 77 bump sites, 39 of ``VDD`` and 38 of ``VSS``, and each slice lies under about 15 of them.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -644,7 +644,7 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit 
    * - ``tde_slice``
      - M5
      - vertical
-     - 0.12 um, a VDD and VSS pair every 5.4 um
+     - 0.12 um, a VDD and VSS pair every 2.7 um
      - Straps over the core
    * - ``tde_slice``
      - M5
@@ -657,10 +657,15 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit 
      - 0.288 um, a pair every 5.4 um
      - Straps and the slice's supply pins
    * - ``tde_top``
-     - M1, M2, M5, M6
+     - M1, M2, M6
      - as in the slice
      - as in the slice
      - Rails and straps of the spine and channel
+   * - ``tde_top``
+     - M5
+     - vertical
+     - 0.12 um, a pair every 5.4 um
+     - Straps of the spine and channel
    * - ``tde_top``
      - M7
      - vertical
@@ -677,7 +682,7 @@ The engine has one supply, ``VDD`` and ``VSS``, with no power switch. Bumps sit 
      - 2.0 um, a pair every 10 um
      - Straps that carry the bumps; each 16 um bump lands on the two straps of its net beneath it
 
-The SRAMs' supply pins are M4 stripes across the macro's width, and the drop analysis draws a macro's current from the middle of each stripe. With the core straps alone, 5.4 um apart, the gather store's current ran through up to 2.7 um of thin M4 stripe and its drop was twice that of the other macros. Each SRAM therefore has M5 straps of its own at half the core pitch, one pair through its centre, joined to the M6 straps above.
+The SRAMs' supply pins are M4 stripes across the macro's width, and the drop analysis draws a macro's current from the middle of each stripe. With core straps alone 5.4 um apart, the gather store's current ran through up to 2.7 um of thin M4 stripe and its drop was twice that of the other macros. Each SRAM therefore has M5 straps of its own every 2.7 um, one pair through its centre, joined to the M6 straps above. The slice's core straps stand every 2.7 um too. At 5.4 um a row that starts beside an SRAM's halo can have its nearest strap over the halo, where no rail lies, and two leaf clock buffers at such a row end dropped 0.55%, above the slice's share of 0.5%.
 
 M7 takes at most 0.64 um a wire, so its straps stay at 0.544 um and come twice as often as the 10.8 um pitch that wider straps would need. M6 joins M7 with vias at a cut pitch of 0.078 um, and M8 joins M9 at 0.114 um, which the via spacing rules need.
 
