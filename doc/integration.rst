@@ -56,7 +56,7 @@ Clocks
 
 The engine stops and wakes its slices' clocks itself, so you supply ``core_clk`` free-running in functional mode. The two clocks need no phase relation, because every crossing between them passes the engine's synchronizers.
 
-The table gives the insertion delay of each branch as the earliest and latest rising arrival at the clock pins of its registers and SRAMs, and the skew as their difference. A slice's figures count its registers through the top's tree and its own. The arrivals are late ones without derates, from the layouts of commit 5de5d10. ``make reports-clock`` writes them for every corner, with the early arrivals and the figures of each level alone.
+The table gives the insertion delay of each branch as the earliest and latest rising arrival at the clock pins of its registers and SRAMs, and the skew as their difference. A slice's figures count its registers through the top's tree and its own. The arrivals are late ones without derates, from the layouts of commit d0324f3. ``make reports-clock`` writes them for every corner, with the early arrivals and the figures of each level alone.
 
 .. list-table:: Insertion delay and skew (ps)
    :header-rows: 1
@@ -69,28 +69,28 @@ The table gives the insertion delay of each branch as the earliest and latest ri
      - FF skew
    * - ``core_clk``, top
      - 13,489
-     - 549.5 to 588.3
-     - 38.8
-     - 326.5 to 358.4
-     - 31.9
+     - 551.6 to 586.2
+     - 34.6
+     - 328.2 to 352.7
+     - 24.5
    * - ``core_clk``, each slice
      - 16,461
-     - 514.4 to 557.8
+     - 515.0 to 559.1
      - 39.1
-     - 309.5 to 340.3
+     - 309.7 to 341.1
      - 27.7
    * - ``core_clk``, whole engine
      - 79,333
-     - 514.4 to 588.3
-     - 73.8
-     - 309.5 to 358.4
-     - 48.9
+     - 515.0 to 586.2
+     - 71.2
+     - 309.7 to 352.7
+     - 43.0
    * - ``ring_clk``, whole engine
      - 371
-     - 353.2 to 372.2
-     - 19.0
-     - 211.2 to 223.6
-     - 12.4
+     - 355.1 to 373.9
+     - 18.9
+     - 212.4 to 225.3
+     - 12.9
 
 The port budgets below count from the register nearest the mean clock arrival at the engine's registers. The Liberty view holds the insertion delay from each clock pin to the port registers, and you should balance the neighbours' port registers to it.
 
@@ -206,7 +206,7 @@ All ports except the clocks, resets and scan are registered next to their pins. 
 
 The inside figure is the period less the outside delay and the setup uncertainty (30 ps on ``core_clk`` and 150 ps on ``ring_clk``). In scan shift every port has 2,000 ps of the 10,000 ps period outside. Inputs have a minimum delay of 0 ps, so a neighbour's data must not change before the engine's mean clock arrival. Any clock skew between a neighbour and the engine comes out of the outside part. Each data port is timed with a ``BUFx2_ASAP7_75t_R`` as its driver and a 5 fF load, so a neighbour should drive each input with at least that strength and load each output with no more than 5 fF. ``work_tkeep`` is read by nothing and ``scan_en`` is held constant in both modes, so neither is timed.
 
-The outputs' minimum delay of 0 ps also counts from the mean clock arrival. At FF the tightest output path of the engine (``egress_tdata``) holds 33.68 ps of hold slack against it, the 8 ps hold uncertainty already deducted. The inputs are tighter: the top's registers arrive about 30 ps after the slices' ones, so an input into the top has the least hold slack, +1.34 ps at FF on ``scan_in[155]``, against at least +9.75 ps at every other end. ``make reports-timing`` checks every budget in both modes at SS and FF, for each level alone and for the engine flat.
+The outputs' minimum delay of 0 ps also counts from the mean clock arrival. At FF the tightest output path of the engine (``egress_tdata``) holds 34.51 ps of hold slack against it, the 8 ps hold uncertainty already deducted. The inputs are tighter, because the top's registers arrive about 30 ps after the slices' ones. The least hold slack of an input at FF is +14.89 ps, on ``scan_in[154]``, followed by +15.27 ps on ``cpl_data``. ``make reports-timing`` checks every budget in both modes at SS and FF, for each level alone and for the engine flat.
 
 Configuration ring
 ------------------

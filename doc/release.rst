@@ -1,7 +1,7 @@
 Release 1.1 of the transmit data engine
 =======================================
 
-Release 1.1 recovers power and insertion delay in the clock trees and in the hold buffering of release 1.0, with the same RTL and testbench. It is tagged ``v1.1``. The slice's layout and sign-off come from one ``make signoff`` run from an empty build folder at commit 9b2a38c (run 29). The top was laid out again and signed off at commit 5de5d10 (run 31), after a fix to the slew of its scan enable, which leaves the slice's layout as it was.
+Release 1.1 recovers power and insertion delay in the clock trees and in the hold buffering of release 1.0, with the same RTL and testbench. It is tagged ``v1.1``. Both levels' layouts and sign-offs come from one ``make signoff`` run from an empty build folder at commit d0324f3 (runs 37 and 38), which also ran every own check.
 
 What changed
 ------------
@@ -11,7 +11,7 @@ What changed
 - Synthesis puts up to 32 flops of one enable behind a gate, in place of twelve, so the slice's tree drives 1,127 gates in place of 1,767 and the top's 480 in place of 1,161.
 - Scan chains keep the flops of each gate together, so that shift paths mostly run between flops that share a clock edge.
 - The slice's outline was derived again from its cell area, and the top was rebuilt around it. The slice's M5 supply straps stand every 2.7 um.
-- The top's inputs are repaired for hold against an earlier minimum delay than the constraints give, in the flow only, because flat timing counts them from an earlier register.
+- The top's inputs, the scan inputs of its own chains among them, are repaired for hold against an earlier minimum delay than the constraints give, in the flow only, because flat timing counts them from an earlier register.
 
 The RTL, the testbench, the constraints and the port budgets are those of release 1.0.
 
@@ -31,7 +31,7 @@ Every figure is measured as release 1.0 measured it: the same workload over the 
    * - Full-load standard-cell power by the sign-offs (top and four slices)
      - 54.59 mW
      - at most 50.2 mW
-     - 45.54 mW mW
+     - 45.54 mW
      - yes
    * - Clock network dynamic power at full load (``make reports-power``)
      - 28.84 mW
@@ -51,7 +51,7 @@ Every figure is measured as release 1.0 measured it: the same workload over the 
    * - ``core_clk`` insertion at SS, late mean without derates
      - slice 407.1 ps, top's registers 748.4 ps
      - slice at most 300 ps, top's registers at most 600 ps
-     - slice 272.5 ps, top's registers 570.1 ps
+     - slice 272.5 ps, top's registers 571.5 ps
      - yes
    * - Flat setup at SS, both modes
      - +8.71 ps
@@ -61,8 +61,8 @@ Every figure is measured as release 1.0 measured it: the same workload over the 
    * - Flat hold at FF, both modes
      - +7.58 ps
      - no less
-     - +1.34 ps
-     - no
+     - +12.44 ps
+     - yes
    * - Slice outline and utilization
      - 266.22 x 133.11 um, 35,437 um2, 54.0%
      - derived from the new cell area, within 35,500 um2 and 53.5% to 55%
@@ -76,7 +76,7 @@ Every figure is measured as release 1.0 measured it: the same workload over the 
    * - Setup at SS, hold at FF, each level
      - slice +39.5 and +12.7 ps, top +16.7 and +10.7 ps
      - no negative slack
-     - slice +45.3 and +12.1 ps, top +10.3 ps and +6.1 ps
+     - slice +45.3 and +12.1 ps, top +8.3 ps and +11.8 ps
      - yes
    * - SLVT cells, clock cells counted
      - 0%
@@ -91,7 +91,7 @@ Every figure is measured as release 1.0 measured it: the same workload over the 
    * - Static drop at full load
      - slice 0.288%, top 1.036% (worst rail)
      - slice 0.5%, top 1.9%
-     - slice 0.288%, top 1.087% (worst rail)
+     - slice 0.288%, top 1.088% (worst rail)
      - yes
    * - Drop of both levels at 1.25 times full load
      - 1.53% on ``VDD``, 1.66% on ``VSS``
@@ -130,23 +130,23 @@ Sign-off
    * - Run
      - Command
      - Verdict
-   * - 29
-     - ``signoff run signoff/tde_slice.toml --record``, within ``make signoff`` from an empty build folder at commit 9b2a38c
+   * - 37
+     - ``signoff run signoff/tde_slice.toml --record``, within ``make signoff`` from an empty build folder at commit d0324f3
      - SIGNOFF PASS, 28 checks passed
-   * - 31
-     - ``signoff run signoff/tde_top.toml --record`` on the same build, at commit 5de5d10, whose top was laid out again after the slew fix
+   * - 38
+     - ``signoff run signoff/tde_top.toml --record``, within the same ``make signoff``
      - SIGNOFF PASS, 29 checks passed
 
-The slice's layout of run 29 is the one that commit 5de5d10 builds: its DEF is byte for byte the same, and its GDS was not written again. The project's own checks ran in the ``make signoff`` of run 29 and again on the top of run 31, and passed: flat timing, scan shift through all 176 chains, the four-state run, the targets of gating, threshold voltages, utilization and channels, power at idle and with one slice active, and the drop of both levels at 1.25 times full load.
+The project's own checks ran in the same ``make signoff`` and passed: flat timing, scan shift through all 176 chains, the four-state run, the targets of gating, threshold voltages, utilization and channels, power at idle and with one slice active, and the drop of both levels at 1.25 times full load. The slice's DEF is byte for byte that of the earlier 1.1 sign-off (run 29). The top differs from that of run 31 in the hold buffers of the scan inputs of its own chains.
 
-DRC ran on the slice at three more window seeds (``--only drc --seed 1``, ``2`` and ``3``), each on 76 of the slice's 378 windows, with no violation. With the default seed of run 29, the deck has checked 187 distinct windows of the slice. The top's DRC ran at its default seed only, on 374 of its 1,870 windows; its other seeds did not fit in the session.
+DRC ran on the slice at three more window seeds (``--only drc --seed 1``, ``2`` and ``3``), each on 76 of the slice's 378 windows, with no violation. With the default seed, the deck has checked 187 distinct windows of the slice. The top's DRC runs at the same three seeds, each on 374 of its 1,870 windows, and the run record gives their results.
 
 Open items
 ----------
 
-- Flat hold at FF is +1.34 ps, on ``scan_in[155]``, under release 1.0's +7.58 ps, so this target is missed. The top's registers arrive about 30 ps after the slices' registers, flat timing counts the top's inputs from a slice register, and the repair at global route reads long input nets up to 25 ps slower than they route. Three margins on the top's inputs each moved the worst end to another input. A hold repair on the routed database with extracted wires fits the cause.
-- The release runs of the sign-off (``signoff run ... --release``) did not run on release 1.1. They compare every figure with the committed run record, which was complete only after run 31.
-- The top's hold buffers on input paths rose from 2,975 to 5,319, because those inputs are repaired against a 30 ps earlier minimum; the top's other hold buffers fell from 3,626 to 624, and the slice's from 6,011 to 3,301.
+- The top's hold buffers on input paths rose from 2,975 to 5,329, because those inputs are repaired against a 30 ps earlier minimum. The top's other hold buffers fell from 3,626 to 611, and the slice's from 6,011 to 3,301.
+- The top's setup at SS is +8.3 ps by its sign-off, thinner than release 1.0's +16.7 ps.
+- The floorplan sizes the top's core from the slice in whole microns, so the east and north slices stand 2.59 and 3.51 um from the core's edge instead of 4.05 um.
 - Surviving mutants: four of 30 and four of 20 on the slice's draw, three of 30 and two of 20 on the top's, as in release 1.0.
 - The bench's unknown-value checks of reads, egress and the ring cannot fire in a two-state simulator. The four-state run covers the control outputs only.
 - The SRAMs are the kit's abstracts, with no layout and typical-only timing. You must replace them with memories of the same footprint, pins and timing.

@@ -28,16 +28,16 @@ tde_top,bench_one_slice_bytes_per_cycle,8.022
 tde_top,bench_power_from_ns,6713.5
 tde_top,bench_power_to_ns,18713.5
 tde_top,bench_slow_host_bytes_per_cycle,24.016
-tde_top,cell_area_um2,8226.95
+tde_top,cell_area_um2,8226.72
 tde_top,core_area_um2,181777
 tde_top,die_area_um2,183681
 tde_top,excepted_endpoints,160
 tde_top,exceptions,10
-tde_top,hold_slack_ns,0.00614
+tde_top,hold_slack_ns,0.011834
 tde_top,max_delays_ns,11
 tde_top,period_ns,1
 tde_top,power_mw,234.057
-tde_top,setup_slack_ns,0.010262
+tde_top,setup_slack_ns,0.008252
 tde_top,synth_cells,27254
 tde_top,timed_endpoints,61458
-tde_top,wire_length_um,934797
+tde_top,wire_length_um,934768

@@ -2,7 +2,7 @@
 
 The transmit data engine assembles the egress packets of one 200G RDMA NIC port from the inline bytes of its work requests and from payload that it reads from host memory. It is built in ASAP7 at 1.0 GHz as four hardened slices (`tde_slice`) of 32 send queues each, placed around a spine that holds the shared logic (`tde_top`), with 26 SRAM macros.
 
-**Release 1.1 passes the whole sign-off at both levels (SIGNOFF PASS).** It takes power and insertion delay out of the clock trees and the hold buffering of release 1.0, with the same RTL and testbench. The clock trees end at the clock gates and use LVT cells, synthesis puts up to 32 flops behind a gate, and the scan chains keep each gate's flops together. `make signoff` from an empty build folder at commit 9b2a38c rebuilt both levels from synthesis, signed off the slice (run 29) and passed every own check that did not need the top's report. Its top sign-off was killed when the machine ran out of memory, and run again on the same build it failed the slew of one scan-enable net (run 30). Commit 5de5d10 fixed that net in the flow. The slice it builds is the same, and the top, laid out again, passed its whole sign-off (run 31), followed by the own checks on the new top. The release notes, with release 1.0 against 1.1 for every target, are in doc/release.rst.
+**Release 1.1 passes the whole sign-off at both levels (SIGNOFF PASS).** It takes power and insertion delay out of the clock trees and the hold buffering of release 1.0, with the same RTL and testbench. The clock trees end at the clock gates and use LVT cells, synthesis puts up to 32 flops behind a gate, and the scan chains keep each gate's flops together. `make signoff` from an empty build folder at commit d0324f3 rebuilt both levels from synthesis and signed off both (runs 37 and 38), and every own check passed in the same run. The release notes, with release 1.0 against 1.1 for every target, are in doc/release.rst.
 
 ![Routed slice](doc/images/tde_slice.png)
 
@@ -12,20 +12,20 @@ The routed slice, 264.60 x 132.30 um, with its signal wires: the four staging SR
 
 Every figure comes from these runs (runs/README.rst has the records, and runs/excerpts the report lines):
 
-- **slice sign-off**: run 29, `signoff run signoff/tde_slice.toml --record` within `make signoff` at commit 9b2a38c (SIGNOFF PASS);
-- **top sign-off**: run 31, `signoff run signoff/tde_top.toml --record` at commit 5de5d10 on the same slice (SIGNOFF PASS);
-- **checks**: the project's own checks (`check-power-runs`, `check-flat-timing`, `check-scan`, `check-x`, `check-targets`) by `make own-checks` on the layouts of run 31, and `check-power-judge` and `check-ir` after it;
+- **slice sign-off**: run 37, `signoff run signoff/tde_slice.toml --record` within `make signoff` from an empty build folder at commit d0324f3 (SIGNOFF PASS);
+- **top sign-off**: run 38, `signoff run signoff/tde_top.toml --record` within the same `make signoff` (SIGNOFF PASS);
+- **checks**: the project's own checks (`check-power-runs`, `check-flat-timing`, `check-scan`, `check-x`, `check-targets`, then `check-power-judge` and `check-ir`) within the same `make signoff`;
 - **reports**: `make reports` on the same layouts, whose summaries are in runs/excerpts/reports.txt.
 
 Figures that rest on the SRAMs' typical-only timing views and on the macro powers of the specification are estimates. Full load is the sustained workload's steady window of 12,000 cycles at line rate, at both levels and in the power check.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | slice +45.3 ps, top +10.3 ps (estimates) | slice sign-off, top sign-off |
-| Hold, every corner | 8 ps uncertainty | slice +12.1 ps, top +6.1 ps, at FF (estimates) | slice sign-off, top sign-off |
-| Scan shift mode | 100 MHz on both clocks | setup slice +7.61 ns, top +7.32 ns; hold as in functional mode | slice sign-off, top sign-off |
-| Flat timing across both levels | no negative slack, both modes, SS and FF; release 1.1 aims at no less than 1.0's +8.71 ps and +7.58 ps | func setup +33.31 ps at SS, hold +1.34 ps at FF (under 1.0's figure, a listed miss); shift +7,303 ps and +1.34 ps | checks |
-| `core_clk` insertion at SS, late mean without derates | release 1.1: slice at most 300 ps, top's registers at most 600 ps | slice 272.5 ps, top's registers 570.1 ps | reports |
+| Core clock, SS 0.63 V 100 C, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | slice +45.3 ps, top +8.3 ps (estimates) | slice sign-off, top sign-off |
+| Hold, every corner | 8 ps uncertainty | slice +12.1 ps, top +11.8 ps, at FF (estimates) | slice sign-off, top sign-off |
+| Scan shift mode | 100 MHz on both clocks | setup slice +7.61 ns, top +7.31 ns; hold as in functional mode | slice sign-off, top sign-off |
+| Flat timing across both levels | no negative slack, both modes, SS and FF; release 1.1 aims at no less than 1.0's +8.71 ps and +7.58 ps | func setup +33.31 ps at SS, hold +12.44 ps at FF; shift +7,311 ps and +12.44 ps | checks |
+| `core_clk` insertion at SS, late mean without derates | release 1.1: slice at most 300 ps, top's registers at most 600 ps | slice 272.5 ps, top's registers 571.5 ps | reports |
 | Clock network power at full load | release 1.1: at most 24.5 mW | 20.34 mW (28.84 in 1.0) | checks |
 | Full scan, chains | at most 500 flops, one domain each | 36 chains a slice, 176 in all, longest 471, every chain shifts | checks |
 | Slice utilization | 54% (53.5% to 55%) | 53.7% (35,007 um2 die against the 35,500 um2 goal) | slice sign-off |
@@ -33,14 +33,14 @@ Figures that rest on the SRAMs' typical-only timing views and on the macro power
 | Channel between slices | at most 12 um | 11.02 um | checks |
 | SLVT cells | at most 28% | 0% (LVT 8.1% slice, 16.2% top) | checks |
 | Flops behind a clock gate of their level | at least 92% | slice 96.6%, top 98.4% | checks |
-| Static IR drop at full-load power | slice 0.5%, top 1.9% | slice 0.288% (VDD and VSS), top 0.968% on VDD and 1.087% on VSS (estimates) | slice sign-off, top sign-off |
-| Static IR drop at 1.25 x full load, both levels added | at most 3% per rail | VDD 1.57%, VSS 1.72% from the sign-off runs; 1.86% and 1.90% by `make reports-ir` with each slice at its own activity (estimates) | checks |
+| Static IR drop at full-load power | slice 0.5%, top 1.9% | slice 0.288% (VDD and VSS), top 0.969% on VDD and 1.088% on VSS (estimates) | slice sign-off, top sign-off |
+| Static IR drop at 1.25 x full load, both levels added | at most 3% per rail | VDD 1.57%, VSS 1.72% from the sign-off runs; 1.87% and 1.90% by `make reports-ir` with each slice at its own activity (estimates) | checks |
 | Full-load standard-cell power, top and four slices | release 1.1: at most 50.2 mW | 45.54 mW (54.59 in 1.0) | slice sign-off, top sign-off |
-| Idle standard-cell power, clock tree included | at most 15% of full load, no SRAM enable; release 1.1: at most 5.14 mW | 9.6% (4.37 of 45.54 mW); no SRAM enable in the window | checks |
+| Idle standard-cell power, clock tree included | at most 15% of full load, no SRAM enable; release 1.1: at most 5.14 mW | 9.6% (4.38 of 45.54 mW); no SRAM enable in the window | checks |
 | One slice at a quarter rate | at most 40% of full load, no macro of an idle slice enabled; release 1.1: at most 17.47 mW | 35.2% (16.03 of 45.54 mW); no macro of an idle slice enabled | checks |
 | Egress throughput, host latency 500 to 1,000 cycles | at least 31.68 bytes a cycle | 32.0 | top sign-off (bench) |
 | Inline-only packet, WR accepted to first egress beat | at most 16 cycles | 16, at every size from 1 to 256 bytes, slice running or stopped | top sign-off (bench) |
-| Size | about 112,000 placed cells in the plan | 47,216 cells a slice and 27,254 at the top after synthesis; 56,462 and 43,871 placed without fill and taps; both size checks pass | slice sign-off, top sign-off |
+| Size | about 112,000 placed cells in the plan | 47,216 cells a slice and 27,254 at the top after synthesis; 56,462 and 43,868 placed without fill and taps; both size checks pass | slice sign-off, top sign-off |
 | RTL coverage | 90% of lines and branches | top 99.6% of lines, 99.2% of branches; slice 99.6% and 99.4% | top sign-off, slice sign-off |
 | Mutants | 85% of 30, 70% of 20 in control logic | top draw 27 of 30 and 18 of 20; slice draw 26 of 30 and 16 of 20 | top sign-off, slice sign-off |
 
@@ -57,15 +57,15 @@ The RTL is frozen at commit 97e59b5. One change followed, with its reason in its
 
 ## Open items
 
-- Flat hold at FF is +1.34 ps, on `scan_in[155]`, under release 1.0's +7.58 ps, and stays in signoff/pending as `engine:flat_hold`. The top's registers arrive about 30 ps after the slices' ones, so flat timing counts the top's inputs from an earlier register than the top's own timing does, and the repair at global route sees long input nets up to 25 ps slower than they route. Margins of 15 and then 30 ps on the inputs each moved the worst end to another input. A hold repair on the routed database with extracted wires would fit the cause, and was not written for this release.
-- The release runs of the sign-off (`signoff run ... --release`) were not run on release 1.1. They compare every figure with the committed run record, which was complete only after run 31, and did not fit in the session after it.
-- DRC ran on the slice at three more window seeds besides the default, 187 distinct windows of its 378 in all, with no violation. The top's DRC ran at its default seed only (374 of its 1,870 windows); its other seeds did not fit in the session.
-- The top's hold buffers on input paths rose from 2,975 to 5,319, because those inputs are repaired against a 30 ps earlier minimum. Its other hold buffers fell from 3,626 to 624, and the slice's from 6,011 to 3,301.
+- The release runs of the sign-off (`signoff run ... --release`) and the top's DRC at three more window seeds run on the layouts of commit d0324f3; runs/README.rst gives their results.
+- DRC ran on the slice at three more window seeds besides the default, 187 distinct windows of its 378 in all, with no violation.
+- The top's hold buffers on input paths rose from 2,975 to 5,329, because those inputs are repaired against a 30 ps earlier minimum. Its other hold buffers fell from 3,626 to 611, and the slice's from 6,011 to 3,301.
 - The slice's sign-off judges power and drop at the activity of `u_slice0`, the instance that its design file names. `make reports-ir` gives each slice's drop at its own activity.
 - Surviving mutants: four of 30 and four of 20 on the slice's draw, three of 30 and two of 20 on the top's, each with the reason that no port shows it in runs/README.rst. The project's slice clock watch in `make check-bench-faults` fails those that only keep a slice clock running, but the sign-off's bench may not reach inside the design, so it cannot count them.
 - The bench's unknown-value checks of reads, egress and the ring (`unknown_read`, `unknown_egress`, `unknown_ring`) cannot fire in the two-state simulator. The four-state run of `check-x` covers the control outputs but carries no read or ring traffic.
 - The egress gap rule of the interface counts 26 cycles of lag and six beats of surplus from the staging write buffer. Both come from the specification and from simulation, and neither was tried at a tighter value.
-- The unit tables of the specification come from release 1.0's synthesis, whose gates held at most twelve flops.
+- The top's setup at SS is +8.3 ps by its sign-off, on `cpl_data[32]`, thinner than release 1.0's +16.7 ps. It is positive in both modes, and flat setup is +33.31 ps.
+- The floorplan sizes the top's core from the slice's width and height in whole microns (264 x 132 um), so the east and north slices stand 2.59 and 3.51 um from the core's edge, not the 4.05 um that the settings give, and the die is 1.19 um narrower and 0.54 um lower. The margins hold only rows and straps, and every check passes, so release 1.1 keeps this outline.
 - Every timing figure through an SRAM, and every power and IR figure, rests on the kit's typical-only SRAM views and on the specification's macro powers, so these figures are estimates.
 
 ## Build and test
