@@ -136,10 +136,16 @@ Sign-off
    * - 38
      - ``signoff run signoff/tde_top.toml --record``, within the same ``make signoff``
      - SIGNOFF PASS, 29 checks passed
+   * - 42
+     - ``signoff run signoff/tde_top.toml --release`` at tag ``v1.1``, on the same build
+     - SIGNOFF PASS, 30 checks passed, the run record among them
+   * - 43
+     - ``signoff run signoff/tde_slice.toml --release`` at tag ``v1.1``, on the same build
+     - SIGNOFF PASS, 29 checks passed, the run record among them
 
 The project's own checks ran in the same ``make signoff`` and passed: flat timing, scan shift through all 176 chains, the four-state run, the targets of gating, threshold voltages, utilization and channels, power at idle and with one slice active, and the drop of both levels at 1.25 times full load. The slice's DEF is byte for byte that of the earlier 1.1 sign-off (run 29). The top differs from that of run 31 in the hold buffers of the scan inputs of its own chains.
 
-DRC ran on the slice at three more window seeds (``--only drc --seed 1``, ``2`` and ``3``), each on 76 of the slice's 378 windows, with no violation. With the default seed, the deck has checked 187 distinct windows of the slice. The top's DRC runs at the same three seeds, each on 374 of its 1,870 windows, and the run record gives their results.
+DRC ran on both levels at three more window seeds (``--only drc --seed 1``, ``2`` and ``3``), each draw on 76 of the slice's 378 windows and on 374 of the top's 1,870, with no violation. With the default seed, the deck has checked 187 distinct windows of the slice and 739 of the top, counted by their content with ``tests/drc_windows.py``.
 
 Open items
 ----------

@@ -2,7 +2,7 @@
 
 The transmit data engine assembles the egress packets of one 200G RDMA NIC port from the inline bytes of its work requests and from payload that it reads from host memory. It is built in ASAP7 at 1.0 GHz as four hardened slices (`tde_slice`) of 32 send queues each, placed around a spine that holds the shared logic (`tde_top`), with 26 SRAM macros.
 
-**Release 1.1 passes the whole sign-off at both levels (SIGNOFF PASS).** It takes power and insertion delay out of the clock trees and the hold buffering of release 1.0, with the same RTL and testbench. The clock trees end at the clock gates and use LVT cells, synthesis puts up to 32 flops behind a gate, and the scan chains keep each gate's flops together. `make signoff` from an empty build folder at commit d0324f3 rebuilt both levels from synthesis and signed off both (runs 37 and 38), and every own check passed in the same run. The release notes, with release 1.0 against 1.1 for every target, are in doc/release.rst.
+**Release 1.1 passes the whole sign-off at both levels (SIGNOFF PASS).** It takes power and insertion delay out of the clock trees and the hold buffering of release 1.0, with the same RTL and testbench. The clock trees end at the clock gates and use LVT cells, synthesis puts up to 32 flops behind a gate, and the scan chains keep each gate's flops together. `make signoff` from an empty build folder at commit d0324f3 rebuilt both levels from synthesis and signed off both (runs 37 and 38), and every own check passed in the same run. The release runs of the sign-off passed at both levels at tag `v1.1` (runs 42 and 43), with every figure within the run record. The release notes, with release 1.0 against 1.1 for every target, are in doc/release.rst.
 
 ![Routed slice](doc/images/tde_slice.png)
 
@@ -57,8 +57,7 @@ The RTL is frozen at commit 97e59b5. One change followed, with its reason in its
 
 ## Open items
 
-- The release runs of the sign-off (`signoff run ... --release`) and the top's DRC at three more window seeds run on the layouts of commit d0324f3; runs/README.rst gives their results.
-- DRC ran on the slice at three more window seeds besides the default, 187 distinct windows of its 378 in all, with no violation.
+- DRC ran at three more window seeds besides the default at each level, with no violation. The four draws checked 187 distinct windows of the slice's 378 and 739 of the top's 1,870 (`tests/drc_windows.py`), so most of each die was never checked by the deck.
 - The top's hold buffers on input paths rose from 2,975 to 5,329, because those inputs are repaired against a 30 ps earlier minimum. Its other hold buffers fell from 3,626 to 611, and the slice's from 6,011 to 3,301.
 - The slice's sign-off judges power and drop at the activity of `u_slice0`, the instance that its design file names. `make reports-ir` gives each slice's drop at its own activity.
 - Surviving mutants: four of 30 and four of 20 on the slice's draw, three of 30 and two of 20 on the top's, each with the reason that no port shows it in runs/README.rst. The project's slice clock watch in `make check-bench-faults` fails those that only keep a slice clock running, but the sign-off's bench may not reach inside the design, so it cannot count them.
@@ -82,6 +81,7 @@ The tools that run each step, and their versions, are listed in tools/README.rst
 | `make check-faults`, `make check-bench-faults` | Each own check on its bad input, and each of the bench's planted faults in its run, with the slice clock watch |
 | `make handoff` | The hand-off views of both levels from the final databases: GDS, LEF, Liberty for each corner, netlists, SPEF and constraints, checked against each other |
 | `make reports` | Timing of each mode, level and corner and flat, clock insertion and skew, the clock trees by level with the hold buffers by the pins that they feed, and power and static drop at idle, one slice and full load |
+| `python3 tests/drc_windows.py RUN...` | Counts the distinct windows that several DRC runs of the sign-off checked, each RUN being a run's `--out` folder |
 
 A stage runs again only when the content of one of its inputs changes. Build results go to build/, which you can link to a folder outside the checkout.
 
