@@ -65,6 +65,7 @@ The RTL is frozen at commit 97e59b5. One change followed, with its reason in its
 - The egress gap rule of the interface counts 26 cycles of lag and six beats of surplus from the staging write buffer. Both come from the specification and from simulation, and neither was tried at a tighter value.
 - The top's setup at SS is +8.3 ps by its sign-off, on `cpl_data[32]`, thinner than release 1.0's +16.7 ps. It is positive in both modes, and flat setup is +33.31 ps.
 - The floorplan sizes the top's core from the slice's width and height in whole microns (264 x 132 um), so the east and north slices stand 2.59 and 3.51 um from the core's edge, not the 4.05 um that the settings give, and the die is 1.19 um narrower and 0.54 um lower. The margins hold only rows and straps, and every check passes, so release 1.1 keeps this outline.
+- Two comments in the layout scripts are out of date, and were left so because the files are inputs of every stage: the power grid script says that the core straps cross a macro every 5.4 um (the slice's now stand every 2.7 um), and the slice settings give the cell growth from floorplan to routing as 10%, where the routed slice measures 11.4%.
 - Every timing figure through an SRAM, and every power and IR figure, rests on the kit's typical-only SRAM views and on the specification's macro powers, so these figures are estimates.
 
 ## Build and test
