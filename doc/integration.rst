@@ -117,7 +117,7 @@ Both resets are active low. Each passes a synchronizer in its own domain at the 
 
 ``core_rst_n`` is shared with the engine's core-domain neighbours. You must wire it as the reset of the work-request source, the host interface and the packet builder, and these must do the following:
 
-- During the reset, keep their ports idle. The engine ignores ``work_tvalid``, ``cpl_valid`` and ``egress_tready``, and its own valid and ready outputs are low from the third cycle of the reset on, since every output comes from a flop behind the reset synchronizer.
+- During the reset, keep their ports idle. The engine ignores ``work_tvalid``, ``cpl_valid`` and ``egress_tready``, and its own valid and ready outputs are low after the third rising edge of ``core_clk`` at which ``core_rst_n`` is low, as the interface's Resets section gives, since every output comes from a flop behind the reset synchronizer.
 - After the reset, start the work stream and the egress stream at a packet boundary.
 - After the reset, the host interface starts with its initial completion credits (``CPL_INITIAL_CREDITS``, 16) and sends a beat only against a credit. It may send from the first cycle after ``core_rst_n`` rises, and those beats are credited.
 - The host interface answers every accepted read with all its beats, beat indices 0 upwards in ascending order. Beats of different reads may interleave. A read that fails at the host is still answered with all its beats, with ``cpl_error`` set on at least one of them. It must not abandon a read on a timeout.
@@ -206,7 +206,7 @@ All ports except the clocks, resets and scan are registered next to their pins. 
 
 The inside figure is the period less the outside delay and the setup uncertainty (30 ps on ``core_clk`` and 150 ps on ``ring_clk``). In scan shift every port has 2,000 ps of the 10,000 ps period outside. Inputs have a minimum delay of 0 ps, so a neighbour's data must not change before the engine's mean clock arrival. Any clock skew between a neighbour and the engine comes out of the outside part. Each data port is timed with a ``BUFx2_ASAP7_75t_R`` as its driver and a 5 fF load, so a neighbour should drive each input with at least that strength and load each output with no more than 5 fF. ``work_tkeep`` is read by nothing and ``scan_en`` is held constant in both modes, so neither is timed.
 
-The outputs' minimum delay of 0 ps also counts from the mean clock arrival. At FF the tightest output path of the engine (``egress_tdata``) holds 34.51 ps of hold slack against it, the 8 ps hold uncertainty already deducted. The inputs are tighter, because the top's registers arrive about 30 ps after the slices' ones. The least hold slack of an input at FF is +14.89 ps, on ``scan_in[154]``, followed by +15.27 ps on ``cpl_data``. ``make reports-timing`` checks every budget in both modes at SS and FF, for each level alone and for the engine flat.
+The outputs' minimum delay of 0 ps also counts from the mean clock arrival. At FF the tightest output path of the engine (``egress_tdata``) holds 34.51 ps of hold slack against it, the 8 ps hold uncertainty already deducted. The inputs are tighter, because the top's registers arrive about 17 ps after the slices' ones at FF. The least hold slack of an input at FF is +14.89 ps, on ``scan_in[154]``, followed by +15.27 ps on ``cpl_data``. ``make reports-timing`` checks every budget in both modes at SS and FF, for each level alone and for the engine flat.
 
 Configuration ring
 ------------------

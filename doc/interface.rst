@@ -173,14 +173,14 @@ A WR is malformed when any of these holds:
 - the packet length is 0 or above 4,096;
 - ``work_tlast`` comes on a beat before the expected last beat, or is missing on it.
 
-A malformed WR is consumed through the beat that carries ``work_tlast``, sends no read and no packet, and increments ``WR_MALFORMED``. Beats that follow a missing ``work_tlast`` belong to the malformed WR up to the next ``work_tlast``. Nothing else changes: the WRs around it are handled as if it were absent.
+A malformed WR is consumed through the beat that carries ``work_tlast``, sends no read and no packet, and increments ``WR_MALFORMED``. Beats that follow a missing ``work_tlast`` belong to the malformed WR up to the next ``work_tlast``. Nothing else changes: the WRs around it are handled as if it were absent, except that it passes through dispatch like a WR of its slice: it can wait for that slice's WR slot and inline rows, and can delay the next WR's first egress beat by up to three cycles.
 
-``work_tready`` can fall at any beat when the target slice is out of WR slots, inline rows or intake space.
+``work_tready`` can fall at any beat: while the target slice is out of WR slots, inline rows or intake space, and for a few cycles while dispatch checks the gather beat of a WR.
 
 Host reads
 ----------
 
-The engine splits each gather entry into reads of at most 256 bytes. A read never crosses a 256-byte staging slot, so the first read of an entry that starts inside a slot is shorter. ``read_addr`` is the entry's address plus the bytes already read from it.
+The engine splits each gather entry into reads of at most 256 bytes. A read never crosses a 256-byte staging slot, so the first read of an entry that starts inside a slot is shorter. ``read_addr`` is the entry's address plus the bytes already read from it. An entry must not run past the top of the 48-bit address space.
 
 The host interface returns each read as ``ceil(read_len / 32)`` completion beats with beat indices 0 upwards, in ascending order. Beats of different reads may interleave in any way. A beat carries read bytes ``32*cpl_beat`` onwards from byte lane 0; lanes past the read's length are ignored. Every accepted read must be answered with all its beats. When the host cannot read the memory, it still sends all the beats and sets ``cpl_error`` on at least one of them.
 
@@ -189,7 +189,7 @@ A tag is in use from the cycle its read request moves until the cycle of its las
 Completion credits
 ~~~~~~~~~~~~~~~~~~
 
-After ``core_rst_n`` the host interface holds ``CPL_INITIAL_CREDITS`` (16) credits. A beat costs one credit, and the host must not send a beat without one. The engine returns one credit, as a one-cycle pulse of ``cpl_credit``, for every beat it receives, including beats that it drops, at most a few cycles after the beat. It never holds back a credit.
+After ``core_rst_n`` the host interface holds ``CPL_INITIAL_CREDITS`` (16) credits. A beat costs one credit, and the host must not send a beat without one. The engine returns one credit, as a one-cycle pulse of ``cpl_credit``, for every beat it receives, including beats that it drops, at most four cycles after the beat. It never holds back a credit.
 
 Dropped completions
 ~~~~~~~~~~~~~~~~~~~
@@ -223,12 +223,12 @@ Which of two ready packets of different queues or slices leaves first is set by 
 Latency
 ~~~~~~~
 
-An inline-only WR (gather count 0) into an engine with no other traffic produces its first egress beat at most 16 cycles after the cycle in which it is accepted, with ``egress_tready`` high. This holds when its slice's clock is stopped at the time.
+An inline-only WR (gather count 0) into an engine with no other traffic, malformed WRs included, produces its first egress beat at most 16 cycles after the cycle in which it is accepted, with ``egress_tready`` high. This holds when its slice's clock is stopped at the time.
 
 Throughput
 ~~~~~~~~~~
 
-On the sustained workload of the specification, with host latency of at most 1,000 cycles and ``egress_tready`` always high, the engine sends at least 31.68 bytes a cycle averaged over the steady state. With longer host latency the rate may fall, but not below 31.68 bytes a cycle times ``1000 / latency``.
+On the sustained workload of the specification, with host latency of at most 1,000 cycles and ``egress_tready`` always high, the engine sends at least 31.68 bytes a cycle averaged over the steady state. With longer host latency the rate may fall, but not below 31.68 bytes a cycle times ``1000 / latency``. Host latency is the time from a read request to the first cycle in which the host may send its first beat. The port's rate of one beat a cycle and the host's choice among due reads come on top of it.
 
 Configuration ring
 ------------------
@@ -246,7 +246,7 @@ The ring moves 16-bit words, one a ring cycle while ``ring_in_valid`` is high. A
      - bits 14:12 become 7 once a node took the frame
    * - 1
      - write data, or anything on a read
-     - read data, or the write data
+     - read data (0 for an address that is no register), or the write data
    * - 2
      - 0
      - status: bit 0 set when the address is not a register of that node
@@ -285,7 +285,7 @@ Registers of the top (node 0)
      - ``WR_MALFORMED``
      - RO, write clears
      - 0
-     - Malformed WRs dropped
+     - Malformed WRs dropped, each counted when dispatch consumes it, before the first beat of any later WR's packet
    * - 0x011
      - ``CPL_DROPPED``
      - RO, write clears
@@ -322,7 +322,7 @@ Registers of a slice (nodes 1 to 4)
      - ``PACKETS_SENT``
      - RO, write clears
      - 0
-     - Packets the slice has sent
+     - Packets that have left the slice for its buffer at the top, which can be ahead of ``PACKETS_OUT``
    * - 0x081
      - ``WR_DROPPED``
      - RO, write clears
@@ -331,8 +331,8 @@ Registers of a slice (nodes 1 to 4)
    * - 0x082
      - ``STATUS``
      - RO
-     - 0
-     - Bits 5:0 WR slots in use, bits 14:8 staging slots free (64 when idle)
+     - 0x4000
+     - Bits 5:0 WR slots in use, each from when dispatch sends its WR's header to the slice until the WR's last beat leaves the slice; bits 14:8 staging slots free (64 when idle)
 
 Unused register bits read 0 and ignore writes. Counters are 16 bits and stop at 0xFFFF. When a clearing write meets an event in the same core cycle, the counter reads 1 afterwards. A new ``QUANTUM``, ``STAGING_LIMIT`` or ``SLICE_WEIGHT`` applies from the next decision that reads it, and which packet of traffic already running sees it first is free.
 
@@ -341,9 +341,9 @@ Resets
 
 Each reset may be asserted alone, at any time, for at least 8 cycles of its own clock.
 
-``core_rst_n`` is also the reset of the work-request source, the host interface and the packet builder. While it is low, ``work_tvalid``, ``cpl_valid`` and ``egress_tready`` are ignored, and ``work_tready``, ``read_valid`` and ``egress_tvalid`` are low from the third cycle after ``core_rst_n`` falls until the engine leaves reset. Afterwards every WR, queue, tag, staging row and counter of the core domain starts empty, with ``WR_MALFORMED``, ``CPL_DROPPED``, ``PACKETS_OUT``, ``PACKETS_SENT`` and ``WR_DROPPED`` at 0, and the neighbours start their streams at a packet boundary and the host with its initial credits. Configuration registers keep their values. ``work_tready`` may be high in the first cycle after ``core_rst_n`` rises, and a WR accepted then is handled normally; an inline-only WR flows at once and a gathered one waits for the drain window to end.
+``core_rst_n`` is also the reset of the work-request source, the host interface and the packet builder. While it is low, ``work_tvalid``, ``cpl_valid`` and ``egress_tready`` are ignored, and ``work_tready``, ``read_valid`` and ``egress_tvalid`` are low after the third rising edge of ``core_clk`` at which ``core_rst_n`` is low, until the engine leaves reset. A frame in the ring leaves it as usual: its write takes effect, and a counter that it reads may return any value. Afterwards every WR, queue, tag, staging row and counter of the core domain starts empty, with ``WR_MALFORMED``, ``CPL_DROPPED``, ``PACKETS_OUT``, ``PACKETS_SENT`` and ``WR_DROPPED`` at 0, and the neighbours start their streams at a packet boundary and the host with its initial credits. Configuration registers keep their values. ``work_tready`` may be high in the first cycle after ``core_rst_n`` rises, and a WR accepted then is handled normally; an inline-only WR flows at once and a gathered one waits for the drain window to end.
 
-``ring_rst_n`` clears the ring stages and returns every configuration register to its reset value. A frame in the ring is lost; a write in flight has either taken effect before the reset or not at all, and is then overwritten by the reset value. Traffic goes on, under the default configuration from the cycle the reset reaches the core domain. A frame may enter in the first ring cycle after ``ring_rst_n`` rises.
+``ring_rst_n`` clears the ring stages and returns every configuration register to its reset value. A frame in the ring is lost; a write in flight has either taken effect before the reset or not at all, and is then overwritten by the reset value. ``ring_out_valid`` is low after the third rising edge of ``ring_clk`` at which ``ring_rst_n`` is low. Traffic goes on, under the default configuration from the cycle the reset reaches the core domain. A frame may enter in the first ring cycle after ``ring_rst_n`` rises.
 
 Scan
 ----
