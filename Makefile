@@ -167,7 +167,7 @@ mutants:
 # The top runs even where the slice fails, so that one call reports both levels. The project's own checks of the
 # targets that the sign-off does not measure run beside the slice's sign-off on the same layouts. The power traces
 # run there too, but their judgement and the IR check read both sign-off runs, so they come last.
-OWN_CHECKS := check-power-runs check-flat-timing check-scan check-x check-targets
+OWN_CHECKS := check-power-runs check-flat-timing check-scan check-x check-targets check-throughput
 .PHONY: own-checks
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \

@@ -260,3 +260,28 @@ check-faults: $(BENCH_FAULTS)/obj/bench
 	@$(call expect_failure,IR drop without the top's run,\
 	  python3 tests/check_targets.py ir --slice-run tests/cases/ir_top_high/tde_slice --top-run tests/cases/ir_top_high/missing,$(FAULTS)/ir_missing.log)
 	@echo "check-faults: every check failed on its bad input"
+
+# Throughput of the sustained workload over many seeds and windows
+# The bench's own workload run measures one seed over 12,000 cycles. This check runs the same test at seeds 1 to 64
+# over that window and at seeds 1 to 16 over 40,000 cycles, with unknown initial values as the sign-off builds the
+# bench, and every run must reach 31.68 bytes a cycle. A run that prints no figure fails the check.
+THROUGHPUT := $(CHECKS)/throughput
+THROUGHPUT_RUNS := 80
+.PHONY: check-throughput
+$(THROUGHPUT)/bench.inputs: FORCE
+	@mkdir -p $(THROUGHPUT)
+	@$(call stamp,$@,tests/cell_models.v $(BENCH_FILES) $(wildcard tb/*.svh),throughput bench)
+$(THROUGHPUT)/obj/bench: $(THROUGHPUT)/bench.inputs
+	@echo "check-throughput: building the RTL bench"
+	@timeout 3600 $(VERILATOR) --binary --timing -O2 -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+	  --x-assign unique --top-module tde_tb -I$(abspath tb) -Mdir $(THROUGHPUT)/obj -o bench \
+	  $(abspath tests/cell_models.v $(BENCH_FILES)) > $(THROUGHPUT)/build.log 2>&1 \
+	  || { tail -20 $(THROUGHPUT)/build.log; echo "FAIL the throughput bench did not build"; exit 1; }
+check-throughput: $(THROUGHPUT)/obj/bench
+	@rm -rf $(THROUGHPUT)/logs && mkdir -p $(THROUGHPUT)/logs
+	@echo "check-throughput: $(THROUGHPUT_RUNS) workload runs on $(CHECK_THREADS) threads"
+	@{ for s in $$(seq 1 64); do echo "w12k_s$$s +seed=$$s"; done; \
+	   for s in $$(seq 1 16); do echo "w40k_s$$s +seed=$$s +window=40000"; done; } | \
+	  xargs -P $(CHECK_THREADS) -L1 sh -c 'timeout 600 $(THROUGHPUT)/obj/bench +verilator+seed+1 +test=workload "$$@" +period_ns=1 \
+	  > $(THROUGHPUT)/logs/$$0.log 2>&1; true'
+	@python3 tests/throughput.py --logs $(THROUGHPUT)/logs --expect $(THROUGHPUT_RUNS) --summary $(THROUGHPUT)/summary.txt
