@@ -106,8 +106,8 @@ Every figure is measured as release 1.0 measured it: the same workload over the 
    * - Egress throughput
      - 32.0 bytes a cycle
      - at least 31.68
-     - 32.0
-     - yes
+     - 32.0 on the bench's seed 1; ``make check-throughput`` finds 44 of 64 runs over 12,000 cycles and 15 of 16 over 40,000 below 31.68 (least 26.13)
+     - no
    * - Inline latency
      - 16 cycles
      - at most 16
@@ -220,7 +220,7 @@ The README's table gives every target with its limit, its figure and the run beh
      - 35.6% (19.41 of 54.59 mW)
    * - Egress throughput
      - 31.68 bytes a cycle
-     - 32.0
+     - 32.0 on the bench's seed 1; the same RTL misses it on most seeds (``make check-throughput``)
    * - Inline latency
      - 16 cycles
      - 16

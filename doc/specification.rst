@@ -799,6 +799,8 @@ The sustained workload measures the throughput and gives the activity for full-l
 
 The completion port runs close to its limit of one beat a cycle. A slice needs about 8.8 KB of packets in flight at 1,000 cycles of latency, which its 32 WR slots carry as long as gathered packets average at least about 280 B. The workload's gathered packets are 512 B or more. As host latency grows, the staging pool is the first resource to run out, near 2,000 cycles by these figures, ahead of the tags. The fall of the rate in proportion to 1000 / latency that the interface allows beyond 1,000 cycles is therefore a floor.
 
+The engine does not reach 31.68 bytes a cycle on every seed of this workload. The work stream is one stream in WR order, so a header that waits for its slice's credits stops the work of every slice. A slice's 64 inline rows are what runs out: inline-only WRs that wait behind a gathered WR of their queue hold their rows for the gathered WR's host latency, and once one slice holds about 25 WRs its rows stay nearly full for one to two thousand cycles. The other slices then drain, their reads stop, and when the stream resumes their prefetch units issue several hundred read beats within a few hundred cycles. Those reads come due together, the host interleaves their beats over many WRs, and no WR completes until most of the burst is in, so egress idles for about 1,000 cycles while the completion port is busy. Pacing the reads at one beat a cycle and serving the waiting slice's reads first shortened these spells in simulation without removing them; with both and 128 inline rows a slice, none remained, so the inline buffer of the requirements bounds the rate on this workload. The throughput figures of the engine are in the project's run records.
+
 Test
 ----
 
@@ -819,7 +821,7 @@ The testbench is self-checking and is written from the interface document and th
      - What it checks
      - Prints
    * - ``workload``
-     - The sustained workload. It opens with a burst of two-beat gathered WRs to one slice, then measures the egress rate over the steady state, which must reach 31.68 bytes a cycle. Its activity gives full-load power.
+     - The sustained workload. It opens with a burst of two-beat gathered WRs to one slice, then measures the egress rate over the steady state, which must reach 31.68 bytes a cycle. Its activity gives full-load power. It runs one seed; ``make check-throughput`` runs the test at 64 seeds over 12,000 cycles and 16 over 40,000.
      - ``egress_bytes_per_cycle``
    * - ``latency``
      - Inline-only WRs of every length from 1 to 256 bytes, each once into a running slice and once into a stopped one. Each first egress beat must come within 16 cycles of acceptance. Bursts of 13 WRs into slices with room then keep ``work_tready`` high.

@@ -2,7 +2,7 @@
 
 The transmit data engine assembles the egress packets of one 200G RDMA NIC port from the inline bytes of its work requests and from payload that it reads from host memory. It is built in ASAP7 at 1.0 GHz as four hardened slices (`tde_slice`) of 32 send queues each, placed around a spine that holds the shared logic (`tde_top`), with 26 SRAM macros.
 
-**Release 1.1 passes the whole sign-off at both levels (SIGNOFF PASS).** It takes power and insertion delay out of the clock trees and the hold buffering of release 1.0, with the same RTL and testbench. The clock trees end at the clock gates and use LVT cells, synthesis puts up to 32 flops behind a gate, and the scan chains keep each gate's flops together. `make signoff` from an empty build folder at commit d0324f3 rebuilt both levels from synthesis and signed off both (runs 37 and 38), and every own check passed in the same run. The release runs of the sign-off passed at both levels at tag `v1.1` (runs 42 and 43), with every figure within the run record. The release notes, with release 1.0 against 1.1 for every target, are in doc/release.rst.
+**Release 1.1 passes the whole sign-off at both levels (SIGNOFF PASS), but misses the egress throughput target on most seeds of the sustained workload: the sign-off's bench measures seed 1 alone, and the project's own `make check-throughput` finds 59 of 80 runs below 31.68 bytes a cycle (see Open items).** It takes power and insertion delay out of the clock trees and the hold buffering of release 1.0, with the same RTL and testbench. The clock trees end at the clock gates and use LVT cells, synthesis puts up to 32 flops behind a gate, and the scan chains keep each gate's flops together. `make signoff` from an empty build folder at commit d0324f3 rebuilt both levels from synthesis and signed off both (runs 37 and 38), and every own check passed in the same run. The release runs of the sign-off passed at both levels at tag `v1.1` (runs 42 and 43), with every figure within the run record. The release notes, with release 1.0 against 1.1 for every target, are in doc/release.rst.
 
 ![Routed slice](doc/images/tde_slice.png)
 
@@ -15,7 +15,8 @@ Every figure comes from these runs (runs/README.rst has the records, and runs/ex
 - **slice sign-off**: run 37, `signoff run signoff/tde_slice.toml --record` within `make signoff` from an empty build folder at commit d0324f3 (SIGNOFF PASS);
 - **top sign-off**: run 38, `signoff run signoff/tde_top.toml --record` within the same `make signoff` (SIGNOFF PASS);
 - **checks**: the project's own checks (`check-power-runs`, `check-flat-timing`, `check-scan`, `check-x`, `check-targets`, then `check-power-judge` and `check-ir`) within the same `make signoff`;
-- **reports**: `make reports` on the same layouts, whose summaries are in runs/excerpts/reports.txt.
+- **reports**: `make reports` on the same layouts, whose summaries are in runs/excerpts/reports.txt;
+- **throughput**: run 52, `make check-throughput` on the release 1.1 RTL (runs/excerpts/throughput.txt).
 
 Figures that rest on the SRAMs' typical-only timing views and on the macro powers of the specification are estimates. Full load is the sustained workload's steady window of 12,000 cycles at line rate, at both levels and in the power check.
 
@@ -38,7 +39,7 @@ Figures that rest on the SRAMs' typical-only timing views and on the macro power
 | Full-load standard-cell power, top and four slices | release 1.1: at most 50.2 mW | 45.54 mW (54.59 in 1.0) | slice sign-off, top sign-off |
 | Idle standard-cell power, clock tree included | at most 15% of full load, no SRAM enable; release 1.1: at most 5.14 mW | 9.6% (4.38 of 45.54 mW); no SRAM enable in the window | checks |
 | One slice at a quarter rate | at most 40% of full load, no macro of an idle slice enabled; release 1.1: at most 17.47 mW | 35.2% (16.03 of 45.54 mW); no macro of an idle slice enabled | checks |
-| Egress throughput, host latency 500 to 1,000 cycles | at least 31.68 bytes a cycle | 32.0 | top sign-off (bench) |
+| Egress throughput, host latency 500 to 1,000 cycles | at least 31.68 bytes a cycle | **missed**: 44 of 64 runs over 12,000 cycles and 15 of 16 over 40,000 are below, least 26.13, means 30.39 and 30.59; the sign-off's run (seed 1, 12,000 cycles) reads 32.0 | throughput |
 | Inline-only packet, WR accepted to first egress beat | at most 16 cycles | 16, at every size from 1 to 256 bytes, slice running or stopped | top sign-off (bench) |
 | Size | about 112,000 placed cells in the plan | 47,216 cells a slice and 27,254 at the top after synthesis; 56,462 and 43,868 placed without fill and taps; both size checks pass | slice sign-off, top sign-off |
 | RTL coverage | 90% of lines and branches | top 99.6% of lines, 99.2% of branches; slice 99.6% and 99.4% | top sign-off, slice sign-off |
@@ -57,6 +58,7 @@ The RTL is frozen at commit 97e59b5. One change followed, with its reason in its
 
 ## Open items
 
+- **Egress throughput is missed** (listed in signoff/pending). On the sustained workload `make check-throughput` (run 52) measures 44 of 64 runs over 12,000 cycles and 15 of 16 runs over 40,000 cycles below 31.68 bytes a cycle, the least 26.13. Dispatch sends the WRs of all four slices as one stream in order, and it stops while the head WR's slice is short of WR slots or inline rows. Under the workload one slice's 64 inline rows fill with inline-only WRs that wait behind gathered WRs of their queues, the stream stops for one to two thousand cycles, the other slices drain, and the reads that follow come due together, so that egress idles for about 1,000 cycles. Pacing the host reads at one beat a cycle with the first read to the slice that dispatch waits for left 3 of 80 runs below (least 30.99), but put the sign-off's own run at 31.19, which would stop the sign-off's coverage, mutant and power checks, so that RTL was not kept. A cap on the WRs across the engine and read priority by slice fullness did no better. Only 128 inline rows a slice, more than the one 64x256 macro of the requirements holds, removed every miss in simulation. The runs are recorded in runs/README.rst.
 - DRC ran at three more window seeds besides the default at each level, with no violation. The four draws checked 187 distinct windows of the slice's 378 and 739 of the top's 1,870 (`tests/drc_windows.py`), so most of each die was never checked by the deck.
 - The top's hold buffers on input paths rose from 2,975 to 5,329, because those inputs are repaired against a 30 ps earlier minimum. Its other hold buffers fell from 3,626 to 611, and the slice's from 6,011 to 3,301.
 - The slice's sign-off judges power and drop at the activity of `u_slice0`, the instance that its design file names. `make reports-ir` gives each slice's drop at its own activity.
@@ -79,6 +81,7 @@ The tools that run each step, and their versions, are listed in tools/README.rst
 | `make route-slice`, `make route-top` | The same through routing, with the GDS; `make views-slice` writes the slice's LEF and its Liberty for each corner |
 | `make signoff` | Rebuilds every level to GDS, runs the whole sign-off on the slice and then the top with their run records, the project's own checks and the power traces beside the slice's sign-off, and the power judgement and the IR check last |
 | `make check-scan check-x check-targets check-flat-timing check-power check-ir` | The project's own checks of the targets that the sign-off does not measure |
+| `make check-throughput` | The sustained workload at seeds 1 to 64 over 12,000 cycles and 1 to 16 over 40,000; every run must reach 31.68 bytes a cycle. It fails on the current RTL, and `make signoff` runs it with the other own checks |
 | `make check-faults`, `make check-bench-faults` | Each own check on its bad input, and each of the bench's planted faults in its run, with the slice clock watch |
 | `make handoff` | The hand-off views of both levels from the final databases: GDS, LEF, Liberty for each corner, netlists, SPEF and constraints, checked against each other |
 | `make reports` | Timing of each mode, level and corner and flat, clock insertion and skew, the clock trees by level with the hold buffers by the pins that they feed, and power and static drop at idle, one slice and full load |
