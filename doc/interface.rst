@@ -213,8 +213,8 @@ Order
 
 - Packets of one queue leave in the order their WRs were accepted.
 - Within a slice, queues take turns by deficit-weighted round robin. A queue whose head packet is ready and whose deficit is not negative may be picked; the pick takes the next such queue after the last pick in queue order, and subtracts the packet's beats from its deficit. When no queue with a ready packet has a deficit of zero or more, every queue adds its ``QUANTUM`` to its deficit, up to a ceiling of twice its quantum. A queue that holds no WR has its deficit set to zero.
-- Among slices, whole packets take turns by weighted round robin: a slice with packets ready sends up to ``SLICE_WEIGHT`` packets in a row before the next slice in order 0, 1, 2, 3 with a ready packet gets its turn.
-- Beats of one packet leave without a gap while ``egress_tready`` is high, unless, over some span of consecutive cycles that ends no earlier than 26 cycles before the packet's first beat and no later than its last beat, completion beats for that packet's slice arrived in at least half of the span's cycles plus six. Packets follow each other without a gap when the next one is ready.
+- Among slices, whole packets take turns by weighted round robin. A slice whose buffer at the top holds the start of a packet sends up to ``SLICE_WEIGHT`` packets in a row. Its turn passes to the next slice in order 0, 1, 2, 3 with such a packet once it has sent ``SLICE_WEIGHT`` packets, or earlier when no next packet has reached its buffer as its current one ends and another slice's buffer holds the start of one.
+- Beats of one packet leave without a gap while ``egress_tready`` is high, unless, over some span of consecutive cycles that ends no earlier than 26 cycles before the packet's first beat and no later than its last beat, completion beats for that packet's slice arrived in at least half of the span's cycles plus six. Packets follow each other without a gap when the next one has reached its slice's buffer at the top. A queue is picked at most once in five cycles, and each replenish takes two cycles, so short packets of few queues can leave with gaps between them.
 
 While a packet streams, the slice's staging write buffer writes at least one beat in every two cycles after the first of a span that starts with it empty, even when every beat goes to one bank, and it takes a cycle from the packet's reads only when it would otherwise hold seven beats, so a gap needs at least ``7 + floor((W - 1) / 2)``, which is at least ``W / 2 + 6``, beats in a span of ``W`` cycles. The 26 cycles cover the 5 from the completion port to the buffer, the cycle of the forced write, the 6 from a staging read to ``egress_tvalid`` and the 14 beats that the slice's egress FIFO, its buffer at the top and the output skid buffer can hold.
 

@@ -2,7 +2,7 @@
 
 The transmit data engine assembles the egress packets of one 200G RDMA NIC port from the inline bytes of its work requests and from payload that it reads from host memory. It is built in ASAP7 at 1.0 GHz as four hardened slices (`tde_slice`) of 32 send queues each, placed around a spine that holds the shared logic (`tde_top`), with 26 SRAM macros.
 
-**Release 1.1 passes the whole sign-off at both levels (SIGNOFF PASS), but misses the egress throughput target on most seeds of the sustained workload: the sign-off's bench measures seed 1 alone, and the project's own `make check-throughput` finds 59 of 80 runs below 31.68 bytes a cycle (see Open items).** It takes power and insertion delay out of the clock trees and the hold buffering of release 1.0, with the same RTL and testbench. The clock trees end at the clock gates and use LVT cells, synthesis puts up to 32 flops behind a gate, and the scan chains keep each gate's flops together. `make signoff` from an empty build folder at commit d0324f3 rebuilt both levels from synthesis and signed off both (runs 37 and 38), and every own check passed in the same run. The release runs of the sign-off passed at both levels at tag `v1.1` (runs 42 and 43), with every figure within the run record. The release notes, with release 1.0 against 1.1 for every target, are in doc/release.rst.
+**The design is not signed off, because the project's own throughput check fails. `make check-throughput` finds 59 of 80 runs of the sustained workload below 31.68 bytes a cycle (see Open items). The sign-off command itself gives SIGNOFF PASS at both levels on release 1.1, since the sign-off's bench measures seed 1 alone.** It takes power and insertion delay out of the clock trees and the hold buffering of release 1.0, with the same RTL and testbench. The clock trees end at the clock gates and use LVT cells, synthesis puts up to 32 flops behind a gate, and the scan chains keep each gate's flops together. `make signoff` from an empty build folder at commit d0324f3 rebuilt both levels from synthesis and gave SIGNOFF PASS at both (runs 37 and 38), and every own check of that commit passed in the same run. Those checks do not include `check-throughput`. The release runs of the sign-off passed at both levels at tag `v1.1` (runs 42 and 43), with every figure within the run record. The release notes, with release 1.0 against 1.1 for every target, are in doc/release.rst.
 
 ![Routed slice](doc/images/tde_slice.png)
 
