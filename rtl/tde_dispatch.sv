@@ -24,7 +24,11 @@ module tde_dispatch
 
   // Wake requests and events
   output logic [SLICES-1:0]       wake,
-  output logic                    malformed
+  output logic                    malformed,
+
+  // Slice whose credits hold up the header at the head
+  output logic                    waiting_valid,
+  output logic [1:0]              waiting_slice
 );
 
   // The checks below start once the reset has held for RESET_CHECK_CYCLES cycles in a row. From an unknown start the
@@ -348,6 +352,22 @@ module tde_dispatch
     end else begin
       malformed <= drop_header || abort;
     end
+  end
+
+  // Flag the slice that holds up the work stream
+  // A checked header that waits only for its slice's credits stops every slice's work. The read and egress arbiters
+  // serve that slice first, so that its WRs complete and return their slots and rows sooner.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_valid <= 1'b0;
+    end else begin
+      waiting_valid <= (state == DISPATCH_HEADER) && head_valid && !header_bad && (!head_gathered || gather_checked)
+                       && !credit_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_slice <= head_slice;
   end
 
   // Track the request in progress

@@ -18,6 +18,10 @@ module tde_egress_arbiter
   // Configuration
   input  logic [SLICES-1:0][3:0]        slice_weight,
 
+  // Slice whose credits hold up the work stream at dispatch
+  input  logic                          waiting_valid,
+  input  logic [1:0]                    waiting_slice,
+
   // Egress port
   output logic                          egress_tvalid,
   input  logic                          egress_tready,
@@ -76,6 +80,15 @@ module tde_egress_arbiter
   logic                                                 pick_take;
   logic                                                 grant_pop;
   logic                                                 last_pop;
+
+  // Preference for the slice that dispatch waits for
+  localparam int PREFER_LIMIT = 3;
+
+  logic                                                 wait_valid;
+  logic [1:0]                                           wait_slice;
+  logic                                                 prefer_valid;
+  logic                                                 prefer_same;
+  logic [1:0]                                           prefer_run;
 
   // Pop toward the spine bus
   logic                                                 pop;
@@ -160,7 +173,36 @@ module tde_egress_arbiter
     end
   end
 
-  assign turn_stay = candidate[turn_slice] && (turn_left != 4'd0);
+  // Register the slice that dispatch waits for
+  // Dispatch sits at the west end of the spine, so the flag crosses it flop to flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+    end else begin
+      wait_valid <= waiting_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_slice <= waiting_slice;
+  end
+
+  // Serve first the slice that dispatch waits for
+  // While the work stream waits for one slice's credits, every slice's input stops. That slice takes the turn, so
+  // that it returns its slots and rows before the other slices drain. After PREFER_LIMIT such picks in a row, one
+  // pick follows the turn order, so that no slice waits without bound.
+  assign prefer_valid = wait_valid && candidate[wait_slice] && (prefer_run != 2'(PREFER_LIMIT));
+  assign prefer_same = prefer_valid && (wait_slice == turn_slice);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_run <= 2'd0;
+    end else if (pick_take) begin
+      prefer_run <= prefer_valid ? prefer_run + 2'd1 : 2'd0;
+    end
+  end
+
+  assign turn_stay = candidate[turn_slice] && (prefer_valid ? prefer_same : (turn_left != 4'd0));
 
   always_comb begin
     next_slice = turn_slice;
@@ -168,6 +210,9 @@ module tde_egress_arbiter
       if (candidate[2'(turn_slice + 2'(step))]) begin
         next_slice = 2'(turn_slice + 2'(step));
       end
+    end
+    if (prefer_valid) begin
+      next_slice = wait_slice;
     end
   end
 
@@ -183,7 +228,7 @@ module tde_egress_arbiter
       turn_left <= 4'd0;
     end else if (pick_take) begin
       if (turn_stay) begin
-        turn_left <= turn_left - 4'd1;
+        turn_left <= turn_left - 4'(turn_left != 4'd0);
       end else begin
         turn_slice <= next_slice;
         turn_left <= pick_weight - 4'd1;

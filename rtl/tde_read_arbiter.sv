@@ -35,7 +35,11 @@ module tde_read_arbiter
   output logic [TAG_BITS-1:0]                          read_tag,
 
   // Slices with reads queued or in flight
-  output logic [SLICES-1:0]                            reads_pending
+  output logic [SLICES-1:0]                            reads_pending,
+
+  // Slice whose credits hold up the work stream at dispatch
+  input  logic                                         waiting_valid,
+  input  logic [1:0]                                   waiting_slice
 );
 
   // The checks below start once the reset has held for RESET_CHECK_CYCLES cycles in a row. From an unknown start the
@@ -54,6 +58,10 @@ module tde_read_arbiter
       reset_run <= '0;
     end
   end
+
+  // Read pacing: a read of n beats takes n tokens, and a token comes back each cycle up to READ_PACE_BEATS
+  localparam int READ_PACE_BEATS = 128;
+  localparam int PACE_BITS = $clog2(READ_PACE_BEATS + 1);
 
   localparam int DRAIN_BITS = $clog2(CPL_DRAIN_CYCLES + 1);
   localparam int OUTSTANDING_BITS = $clog2(TAGS + 1);
@@ -81,6 +89,11 @@ module tde_read_arbiter
   logic [8:0]                      held_len;
   logic [STAGING_ROW_BITS-1:0]     held_row;
   logic [WR_SLOT_BITS-1:0]         held_wr_slot;
+  logic [3:0]                      held_beats;
+
+  // Read pacing
+  logic [PACE_BITS-1:0]            pace_tokens;
+  logic                            pace_ok;
 
   // Drain window after reset
   logic [DRAIN_BITS-1:0]           drain_count;
@@ -138,7 +151,7 @@ module tde_read_arbiter
     end
   end
 
-  // Pick the next slice after the last one served
+  // Pick the slice that dispatch waits for, else the next slice after the last one served
   always_comb begin
     pick_valid = 1'b0;
     pick_slice = last_slice;
@@ -147,6 +160,9 @@ module tde_read_arbiter
         pick_valid = 1'b1;
         pick_slice = 2'(last_slice + 2'(step));
       end
+    end
+    if (waiting_valid && queue_ready[waiting_slice]) begin
+      pick_slice = waiting_slice;
     end
   end
 
@@ -177,11 +193,27 @@ module tde_read_arbiter
       held_len <= queue_len[pick_slice][queue_read[pick_slice]];
       held_row <= queue_row[pick_slice][queue_read[pick_slice]];
       held_wr_slot <= queue_wr_slot[pick_slice][queue_read[pick_slice]];
+      held_beats <= 4'(queue_len[pick_slice][queue_read[pick_slice]][8:5])
+                    + 4'(queue_len[pick_slice][queue_read[pick_slice]][4:0] != 5'd0);
     end
   end
 
-  // Ask for a tag once the read port is free and the drain is over
-  assign alloc_request = held_valid && !read_valid && !draining;
+  // Pace the reads at one beat a cycle on average
+  // The completion port returns at most one beat a cycle. Reads issued faster come due together at the host, whose
+  // beats then interleave over many WRs, so that none of them completes until most of the burst is in.
+  assign pace_ok = (pace_tokens >= PACE_BITS'(held_beats));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pace_tokens <= PACE_BITS'(READ_PACE_BEATS);
+    end else begin
+      pace_tokens <= pace_tokens + PACE_BITS'(pace_tokens != PACE_BITS'(READ_PACE_BEATS))
+                     - (alloc_grant ? PACE_BITS'(held_beats) : '0);
+    end
+  end
+
+  // Ask for a tag once the read port is free, the drain is over and the pace allows the read
+  assign alloc_request = held_valid && !read_valid && !draining && pace_ok;
   assign alloc_slice = held_slice;
   assign alloc_wr_slot = held_wr_slot;
   assign alloc_row = held_row;

@@ -76,6 +76,8 @@ module tde_top
   logic [SLICES-1:0]                          wr_slot_credit;
   logic [SLICES-1:0]                          inline_row_credit;
   logic                                       wr_malformed;
+  logic                                       dispatch_waiting;
+  logic [1:0]                                 dispatch_waiting_slice;
 
   // Read requests
   logic [SLICES-1:0]                          rd_valid;
@@ -194,7 +196,9 @@ module tde_top
     .wr_slot_credit    (wr_slot_credit),
     .inline_row_credit (inline_row_credit),
     .wake              (dispatch_wake),
-    .malformed         (wr_malformed)
+    .malformed         (wr_malformed),
+    .waiting_valid     (dispatch_waiting),
+    .waiting_slice     (dispatch_waiting_slice)
   );
 
   // Read requests and tags
@@ -222,7 +226,9 @@ module tde_top
     .read_addr       (read_addr),
     .read_len        (read_len),
     .read_tag        (read_tag),
-    .reads_pending   (reads_pending)
+    .reads_pending   (reads_pending),
+    .waiting_valid   (dispatch_waiting),
+    .waiting_slice   (dispatch_waiting_slice)
   );
 
   tde_tag_allocator u_tag_allocator (
@@ -293,6 +299,8 @@ module tde_top
     .slice_awake       (slice_awake),
     .beats_held        (egress_held),
     .slice_weight      (slice_weight),
+    .waiting_valid     (dispatch_waiting),
+    .waiting_slice     (dispatch_waiting_slice),
     .egress_tvalid     (egress_tvalid),
     .egress_tready     (egress_tready),
     .egress_tdata      (egress_tdata),
