@@ -52,11 +52,11 @@ A WR moves through the engine in these steps.
 1. **Dispatch** (top) registers each work beat, decodes the header, checks it and the gather beat, and picks the target slice. It starts a WR toward a slice only when the slice has a free WR slot and enough free inline rows for the whole inline piece, and it sends each beat only against an intake credit of that slice. On the header it sets the slice's clock enable, so that the slice clock runs before the first beat arrives. It holds a four-beat buffer, so that ``work_tready`` stays high while a slice wakes. A malformed WR is consumed and counted. When ``work_tlast`` turns out misplaced after beats have gone to the slice, dispatch sends an abort beat, and the slice discards the partial WR and returns its slot and rows.
 2. **Intake** (slice) takes the beats into its intake buffer. It writes the four gather entries into the gather store, one a cycle, and the inline beats into rows of the inline buffer, when the sequencer does not read it. It links the WR slot to the tail of its queue once the last beat is in. Each beat's credit returns to dispatch when the beat leaves the buffer.
 3. **Prefetch** (slice) works on one WR at a time. It chooses the next queue with an unfetched WR by round robin, reserves that WR's whole slot count from the staging pool, and then issues all of its reads. When the pool cannot hold the WR it waits on that WR, so a large WR is not starved by smaller ones. A queue whose next WR would take it past its ``STAGING_LIMIT`` is passed over until it holds fewer slots. A queue may hold staging slots up to its ``STAGING_LIMIT``; a queue holding none may always reserve its head WR. Because the prefetch finishes issuing every read of a WR before it reserves for another, no reserved WR ever waits for a read that cannot be issued.
-4. **Read arbiter and tag allocator** (top) take read requests from the four slices by round robin, allocate a tag, write the tag context and drive ``read_*``.
+4. **Read arbiter and tag allocator** (top) take read requests from the four slices by round robin, serving first the slice that dispatch waits for, pace them at one beat a cycle, allocate a tag, write the tag context and drive ``read_*``.
 5. **Completion router** (top) reads the tag context for each beat, computes the staging row, and broadcasts the beat along the spine with the target slice's valid. On the last beat of a read it frees the tag. The slice writes the beat through its staging write buffer and counts the WR's outstanding reads down only when the last beat is in the macro.
 6. **Queue arbiter** (slice): a WR is ready once its inline rows are written and all its reads have completed. The arbiter picks one ready queue a cycle by deficit-weighted round robin.
 7. **Transmit sequencer and byte merge** (slice) read the inline piece and then each gather piece row by row, and shift each piece to the running packet offset. The result goes into the six-beat egress FIFO.
-8. **Egress arbiter** (top) keeps a six-beat buffer for each slice, filled by the slice against credits, and grants whole packets among the slices by weighted round robin. The granted buffer drains through the spine into the output registers that drive ``egress_*``.
+8. **Egress arbiter** (top) keeps a six-beat buffer for each slice, filled by the slice against credits, and grants whole packets among the slices by weighted round robin, serving first the slice that dispatch waits for. The granted buffer drains through the spine into the output registers that drive ``egress_*``.
 
 Staging layout
 ~~~~~~~~~~~~~~
