@@ -87,7 +87,6 @@ module tde_egress_arbiter
   logic                                                 wait_valid;
   logic [1:0]                                           wait_slice;
   logic                                                 prefer_valid;
-  logic                                                 prefer_same;
   logic [1:0]                                           prefer_run;
 
   // Pop toward the spine bus
@@ -188,11 +187,10 @@ module tde_egress_arbiter
   end
 
   // Serve first the slice that dispatch waits for
-  // While the work stream waits for one slice's credits, every slice's input stops. That slice takes the turn, so
-  // that it returns its slots and rows before the other slices drain. After PREFER_LIMIT such picks in a row, one
-  // pick follows the turn order, so that no slice waits without bound.
+  // While the work stream waits for one slice's credits, every slice's input stops. That slice is picked ahead of
+  // the turn, so that it returns its slots and rows before the other slices drain. Such a pick leaves the turn as it
+  // was, and after PREFER_LIMIT of them in a row one pick follows the turn, so that every slice keeps its share.
   assign prefer_valid = wait_valid && candidate[wait_slice] && (prefer_run != 2'(PREFER_LIMIT));
-  assign prefer_same = prefer_valid && (wait_slice == turn_slice);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,7 +200,7 @@ module tde_egress_arbiter
     end
   end
 
-  assign turn_stay = candidate[turn_slice] && (prefer_valid ? prefer_same : (turn_left != 4'd0));
+  assign turn_stay = candidate[turn_slice] && (turn_left != 4'd0);
 
   always_comb begin
     next_slice = turn_slice;
@@ -211,13 +209,10 @@ module tde_egress_arbiter
         next_slice = 2'(turn_slice + 2'(step));
       end
     end
-    if (prefer_valid) begin
-      next_slice = wait_slice;
-    end
   end
 
   assign pick_valid = (candidate != '0);
-  assign pick_slice = turn_stay ? turn_slice : next_slice;
+  assign pick_slice = prefer_valid ? wait_slice : (turn_stay ? turn_slice : next_slice);
   assign pick_weight = (slice_weight[next_slice] == 4'd0) ? 4'd1 : slice_weight[next_slice];
   assign pick_take = pick_valid && (!grant_valid || last_pop);
 
@@ -226,9 +221,9 @@ module tde_egress_arbiter
     if (!rst_n) begin
       turn_slice <= 2'(SLICES - 1);
       turn_left <= 4'd0;
-    end else if (pick_take) begin
+    end else if (pick_take && !prefer_valid) begin
       if (turn_stay) begin
-        turn_left <= turn_left - 4'(turn_left != 4'd0);
+        turn_left <= turn_left - 4'd1;
       end else begin
         turn_slice <= next_slice;
         turn_left <= pick_weight - 4'd1;
