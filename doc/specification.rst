@@ -49,7 +49,7 @@ Work flow
 
 A WR moves through the engine in these steps.
 
-1. **Dispatch** (top) registers each work beat, decodes the header, checks it and the gather beat, and picks the target slice. It starts a WR toward a slice only when the slice has a free WR slot and enough free inline rows for the whole inline piece, and it sends each beat only against an intake credit of that slice. On the header it sets the slice's clock enable, so that the slice clock runs before the first beat arrives. It holds a four-beat buffer, so that ``work_tready`` stays high while a slice wakes. A malformed WR is consumed and counted. When ``work_tlast`` turns out misplaced after beats have gone to the slice, dispatch sends an abort beat, and the slice discards the partial WR and returns its slot and rows.
+1. **Dispatch** (top) registers each work beat, decodes the header, checks it and the gather beat, and picks the target slice. It starts a WR toward a slice only when the slice has a free WR slot and enough free inline rows for the whole inline piece, and it sends each beat only against an intake credit of that slice. On the header it sets the slice's clock enable, so that the slice clock runs before the first beat arrives. It holds a four-beat buffer, so that ``work_tready`` stays high while a slice wakes. While a checked header waits for its slice's credits, dispatch flags that slice to the read and egress arbiters. A malformed WR is consumed and counted. When ``work_tlast`` turns out misplaced after beats have gone to the slice, dispatch sends an abort beat, and the slice discards the partial WR and returns its slot and rows.
 2. **Intake** (slice) takes the beats into its intake buffer. It writes the four gather entries into the gather store, one a cycle, and the inline beats into rows of the inline buffer, when the sequencer does not read it. It links the WR slot to the tail of its queue once the last beat is in. Each beat's credit returns to dispatch when the beat leaves the buffer.
 3. **Prefetch** (slice) works on one WR at a time. It chooses the next queue with an unfetched WR by round robin, reserves that WR's whole slot count from the staging pool, and then issues all of its reads. When the pool cannot hold the WR it waits on that WR, so a large WR is not starved by smaller ones. A queue whose next WR would take it past its ``STAGING_LIMIT`` is passed over until it holds fewer slots. A queue may hold staging slots up to its ``STAGING_LIMIT``; a queue holding none may always reserve its head WR. Because the prefetch finishes issuing every read of a WR before it reserves for another, no reserved WR ever waits for a read that cannot be issued.
 4. **Read arbiter and tag allocator** (top) take read requests from the four slices by round robin, serving first the slice that dispatch waits for, pace them at one beat a cycle, allocate a tag, write the tag context and drive ``read_*``.
@@ -221,6 +221,13 @@ Slice clock gates
 
 ``core_clk`` enters at the west edge of the spine and runs to a root at the spine's centre. There one ``tde_clock_gate`` per slice drives that slice's ``core_clk`` pin, and its enable is a flop beside it. The enable is set by dispatch when a header for the slice enters dispatch, by outstanding reads of the slice, by a ring access, by the slice's ``busy``, and while either reset is asserted. It is cleared ``GATE_HOLD_CYCLES`` cycles after all of these have fallen. The top's own flops hang on a separate branch. Every clock gate takes ``scan_en`` on its test enable.
 
+Read requests
+~~~~~~~~~~~~~
+
+Each slice's read requests wait in a two-entry queue at the top. The read arbiter takes the next slice after the last one served, by round robin, and holds the picked request until the tag allocator grants it a tag. While dispatch waits for a slice's credits (see *Egress arbiter*), that slice's request is taken first, and the round robin goes on after it.
+
+Reads are paced by a bucket of 128 beat tokens, full after reset, which gains one token a cycle up to 128. A read of ``n`` beats asks for its tag only when the bucket holds ``n`` tokens, and takes them when the tag is granted. A tag is asked for only while the read port is free, so at most one granted read waits for ``read_ready``. Over any span of ``W`` cycles the reads granted take at most ``128 + W`` tokens, and one read of at most eight beats granted before the span can move in it, so the reads that move carry at most ``136 + W`` beats. The workload needs 0.94 beats a cycle, so the bucket rarely holds a read back in steady traffic. After the work stream has stood still it keeps the reads of the slices that refill from coming due at the host together.
+
 Tags and completions
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -232,6 +239,8 @@ Egress arbiter
 ~~~~~~~~~~~~~~
 
 The egress arbiter keeps a six-beat buffer for each slice and returns a credit for each beat that leaves it. It grants a slice whose buffer holds the first beat of a packet, by weighted round robin per packet, and holds the grant until the packet's last beat. It chooses the next packet during the current one's last beat, so packets follow without a gap when the next one is waiting. The buffers of the slice above and the slice below a point of the spine share one bus along it, selected by the grant. The output stage is a two-entry skid buffer, so ``egress_tready`` only drives flops.
+
+Dispatch raises a flag with a slice number while the checked WR at its head waits for that slice's WR slot or inline rows, because such a wait stops the work of every slice. The flag is registered in dispatch and again at the egress arbiter, since the two sit in the west and east halves of the spine. While it is set, the flagged slice is picked whenever its buffer holds the start of a packet, at most three times in a row, and these picks leave the turn and its count as they were. The flagged slice then frees its WR slots and inline rows sooner, and the stream moves on before the other slices drain. The fourth pick follows the turn, so each other slice keeps its place in the order.
 
 Clocks and resets
 -----------------
@@ -551,7 +560,7 @@ Top arrangement
      - Above the spine, east
      - R0, ports facing down
 
-The spine runs the full width of the die between the two rows of slices. From west to east it holds the pin field and input registers, the tag-context macros, the tag allocator, the completion router and the read-request arbiter, then the clock root with the four slice gates and the ring node at the centre, and then the egress arbiter with its mux tree and the egress registers. The egress and read-request buses of the slice above and the slice below a point of the spine are merged there, before they run along it.
+The spine runs the full width of the die between the two rows of slices. From west to east it holds the pin field, the input registers and dispatch, the tag-context macros, the tag allocator, the completion router and the read-request arbiter, then the clock root with the four slice gates and the ring node at the centre, and then the egress arbiter with its mux tree and the egress registers. The egress and read-request buses of the slice above and the slice below a point of the spine are merged there, before they run along it.
 
 West and east slices are separated by a plain channel of at most 12 um. It carries only the ring, scan and reset wires between the south edge and the spine, about 250 wires against about 770 vertical tracks of M3, M5 and M7 in 12 um.
 

@@ -173,7 +173,7 @@ module tde_egress_arbiter
   end
 
   // Register the slice that dispatch waits for
-  // Dispatch sits at the west end of the spine, so the flag crosses it flop to flop.
+  // Dispatch sits in the west half of the spine, so the flag crosses to here flop to flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_valid <= 1'b0;
