@@ -10,6 +10,7 @@ module tde_tb;
   localparam int GAP_READY_CYCLES = 8;
   localparam int GAP_SPAN_LAG = 26;
   localparam int GAP_SPAN_BEATS = 6;
+  localparam int READ_BURST_BEATS = 136;
   localparam int RING_ACCESS_LIMIT = 64;
   localparam int RING_TIMEOUT = 400;
   localparam int PROGRESS_CYCLES = 5000;
@@ -160,6 +161,8 @@ module tde_tb;
   logic [63:0] stalled_addr = '0;
   logic [11:0] stalled_len = '0;
   logic [TAG_BITS-1:0] stalled_tag = '0;
+  int read_surplus = 0;
+  int read_surplus_peak = 0;
 
   // Egress monitor
   int egress_ready_percent = 100;
@@ -306,6 +309,7 @@ module tde_tb;
     check_unknown();
     check_quiet();
     sample_work();
+    check_read_pace();
     sample_reads();
     sample_credits();
     sample_egress();
@@ -503,6 +507,33 @@ module tde_tb;
     due_reads[read.due].push_back(read);
     reads_in_flight++;
     reads_total++;
+  endfunction
+
+  // Read beats over any span of W cycles stay within READ_BURST_BEATS + W
+  // read_surplus holds the largest (beats - cycles) over the spans that end this cycle, so the bound holds for
+  // every span exactly when it never exceeds READ_BURST_BEATS. Only reads whose requests move count. A core reset
+  // restarts the engine's pacing with the rest of its state, so the spans start again after it; no read moves in
+  // the drain window that follows, which is far longer than any surplus takes to run out.
+  function automatic void check_read_pace();
+    int beats;
+    int limit;
+    beats = 0;
+    if (read_valid === 1'b1 && read_ready === 1'b1) begin
+      beats = read_len < 1 ? 1 : (int'(read_len) + 31) / 32;
+    end
+    read_surplus = (read_surplus > 0 ? read_surplus : 0) + beats - 1;
+    if (read_surplus > read_surplus_peak) begin
+      read_surplus_peak = read_surplus;
+    end
+    limit = READ_BURST_BEATS;
+    if (inject == "read_pace" && read_surplus > 8 && injecting("read_pace")) begin
+      limit = 8;
+    end
+    if (read_surplus > limit) begin
+      fail($sformatf("read requests carried %0d beats more than the cycles of a span ending here, above %0d", read_surplus,
+                     limit));
+      read_surplus = 0;
+    end
   endfunction
 
   // A queue that holds staging slots reserves a WR only within its limit
@@ -800,6 +831,7 @@ module tde_tb;
 
   function automatic void leave_core_reset();
     core_reset_end = cycle + 1;
+    read_surplus = 0;
     host_credits = CPL_INITIAL_CREDITS;
     power_on = 1'b0;
     while (after_reset_queue.size() > 0) begin
@@ -1354,6 +1386,8 @@ module tde_tb;
     end
     $display("end checks: %0d packets, %0d bytes, longest ring access %0d ring cycles, %0d work stall cycles",
              packets_seen, egress_bytes, ring_longest, work_stall_cycles);
+    $display("end checks: read beats ran at most %0d ahead of the cycles of a span, limit %0d", read_surplus_peak,
+             READ_BURST_BEATS);
   endtask
 
   // Build work requests
