@@ -182,6 +182,7 @@ module tde_tb;
   int egress_slice_log [$];
   int egress_queue_log [$];
   int egress_depth_log [$];
+  longint egress_cycle_log [$];
   int watched_queues [2] = '{0, 0};
   longint egress_last_cycles [$];
   bit quiet_window = 1'b0;
@@ -645,6 +646,7 @@ module tde_tb;
     packet_request.first_valid_cycle = cycle;
     if (log_egress) begin
       egress_slice_log.push_back(packet_request.slice);
+      egress_cycle_log.push_back(cycle);
       egress_queue_log.push_back(packet_request.global_queue);
       egress_depth_log.push_back(board.waiting[watched_queues[0]].size() < board.waiting[watched_queues[1]].size()
                                  ? board.waiting[watched_queues[0]].size() : board.waiting[watched_queues[1]].size());

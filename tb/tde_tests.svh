@@ -768,12 +768,173 @@ task automatic test_config();
   for (int s = 0; s < SLICES; s++) begin
     ring_write(0, 'h004 + s, 16'h0001);
   end
+  test_full_slice_turns();
   test_lone_queues();
   test_queue_shares(1, 5, 9, 16);
   test_queue_shares(0, 12, 4, 40);
   test_queue_turns();
   test_deficit_wait();
   end_checks();
+endtask
+
+// Have the host hold back or send the last beats of a WR's reads
+function automatic void hold_reads(WorkRequest request, bit hold);
+  HostRead waiting [$];
+  foreach (due_reads[due]) begin
+    waiting = due_reads[due];
+    foreach (waiting[i]) begin
+      if (waiting[i].entry != null && waiting[i].entry.owner == request) begin
+        waiting[i].withheld = hold;
+      end
+    end
+  end
+  foreach (ready_reads[i]) begin
+    if (ready_reads[i].entry != null && ready_reads[i].entry.owner == request) begin
+      ready_reads[i].withheld = hold;
+    end
+  end
+endfunction
+
+// The slice that holds up dispatch takes the egress turn ahead of the weighted round robin
+// Eight 256-byte inline WRs take all INLINE_ROWS of the full slice and wait in their queue behind a one-beat
+// gathered WR whose completion the host holds back, so a further inline WR to that slice waits in dispatch
+// until the completion comes. Before it, every other slice takes four-beat inline WRs and the full slice takes
+// one-beat gathered WRs on nine other queues, whose reads are answered, all while egress is held. Egress then
+// runs, and every pick until the held completion is sent falls within the rule's window, but the first packet,
+// which may have been granted before the wait began, when the other slices' packets had reached their buffers.
+// That packet shows as valid before egress runs. The full slice's buffer holds a packet start at the first pick
+// after it, so that pick must be the full slice's. Its packets are one beat each, ready long before and spread
+// over nine queues, so its buffer takes the next starts while another slice's four-beat packet leaves, and it
+// takes three picks to each one of the others while it has packets left. It never takes more than three in a row
+// while another slice waits, because the pick after three follows the turn order, in which a slice of
+// SLICE_WEIGHT 1 passes the turn after one packet.
+task automatic test_full_slice_turns();
+  localparam int FULL_SLICE = 2;
+  localparam int MOST_IN_A_ROW = 3;
+  localparam int READY_WRS = 18;
+  localparam int READY_QUEUES = 9;
+  localparam int OTHER_WRS = 3;
+  int lengths [4];
+  int pending [SLICES];
+  int run_length;
+  int limit;
+  int least;
+  int others;
+  int slice;
+  int low;
+  int high;
+  longint release_cycle;
+  longint start;
+  WorkRequest plug;
+  WorkRequest waiting;
+  WorkRequest ready [$];
+  string order;
+  limit = injecting("full_slice") ? MOST_IN_A_ROW - 1 : MOST_IN_A_ROW;
+  least = injecting("held_turn") ? MOST_IN_A_ROW + 1 : MOST_IN_A_ROW;
+  low = latency_low;
+  high = latency_high;
+  latency_low = 20;
+  latency_high = 40;
+
+  // Fill the buffers and the full slice's inline rows with egress and completions held
+  egress_hold = 1'b1;
+  completion_percent = 0;
+  egress_slice_log.delete();
+  egress_cycle_log.delete();
+  log_egress = 1'b1;
+  pending = '{0, 0, 0, 0};
+  for (int i = 0; i < OTHER_WRS; i++) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != FULL_SLICE) begin
+        send(inline_request(s * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), random.range(97, 128)));
+        pending[s]++;
+      end
+    end
+  end
+  lengths = '{32, 0, 0, 0};
+  plug = gather_request(FULL_SLICE * QUEUES_PER_SLICE, 0, 1, lengths);
+  send(plug);
+  for (int i = 0; i < INLINE_ROWS * 32 / MAX_INLINE_BYTES; i++) begin
+    send(inline_request(FULL_SLICE * QUEUES_PER_SLICE, MAX_INLINE_BYTES));
+  end
+  for (int i = 0; i < READY_WRS; i++) begin
+    lengths = '{0, 0, 0, 0};
+    lengths[0] = random.range(1, 32);
+    ready.push_back(gather_request(FULL_SLICE * QUEUES_PER_SLICE + 1 + i % READY_QUEUES, 0, 1, lengths));
+    send(ready[i]);
+    pending[FULL_SLICE]++;
+  end
+  waiting = inline_request(FULL_SLICE * QUEUES_PER_SLICE + 1 + READY_QUEUES, random.range(1, 32));
+  send(waiting);
+  wait_until_sent(3000);
+
+  // Hold the plug's completion, answer the other reads and let every buffer fill
+  start = cycle;
+  while ((!all_reads_issued(plug) || !all_reads_issued(ready[READY_WRS - 1])) && cycle - start < 2000) begin
+    @(posedge core_clk);
+  end
+  hold_reads(plug, 1'b1);
+  completion_percent = 100;
+  foreach (ready[i]) begin
+    while ((!all_reads_issued(ready[i]) || ready[i].open_reads > 0) && cycle - start < 4000) begin
+      @(posedge core_clk);
+    end
+  end
+  if (!all_reads_issued(plug) || ready[READY_WRS - 1].open_reads > 0) begin
+    fail("reads of the full slice case not issued and answered before egress ran");
+  end
+  wait_cycles(200);
+
+  // Run egress until every packet but those behind the plug and the waiting WR has started
+  release_cycle = cycle;
+  egress_hold = 1'b0;
+  start = cycle;
+  while ((board.outstanding() > INLINE_ROWS * 32 / MAX_INLINE_BYTES + 2 || in_packet) && cycle - start < 3000) begin
+    @(posedge core_clk);
+  end
+  log_egress = 1'b0;
+  if (waiting.first_valid_cycle >= 0) begin
+    fail($sformatf("%s, meant to wait in dispatch for inline rows, left at cycle %0d while the rows were held",
+                   waiting.describe(), waiting.first_valid_cycle));
+  end
+
+  // Check the picks
+  run_length = 0;
+  order = "";
+  foreach (egress_slice_log[i]) begin
+    slice = egress_slice_log[i];
+    others = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != FULL_SLICE) begin
+        others += pending[s];
+      end
+    end
+    if (egress_cycle_log[i] < release_cycle) begin
+      order = {order, $sformatf("(%0d)", slice)};
+    end else if (slice == FULL_SLICE) begin
+      run_length++;
+      order = {order, $sformatf("%0d", slice)};
+      if (run_length > limit && others > 0) begin
+        fail($sformatf("slice %0d, which held up dispatch, took %0d picks in a row while other slices waited, the last at cycle %0d: %s",
+                       FULL_SLICE, run_length, egress_cycle_log[i], order));
+      end
+    end else begin
+      order = {order, $sformatf("%0d", slice)};
+      if (run_length < least && pending[FULL_SLICE] > 0) begin
+        fail($sformatf("slice %0d took the turn at cycle %0d after %0d picks of slice %0d, which held up dispatch with %0d packets left: %s",
+                       slice, egress_cycle_log[i], run_length, FULL_SLICE, pending[FULL_SLICE], order));
+      end
+      run_length = 0;
+    end
+    pending[slice]--;
+  end
+  $display("config: egress order while slice %0d held up dispatch: %s", FULL_SLICE, order);
+
+  // Send the plug's completion and drain
+  hold_reads(plug, 1'b0);
+  wait_drained(5000);
+  latency_low = low;
+  latency_high = high;
 endtask
 
 // Refills of queues with QUANTUM 1 against queues of the default quantum
