@@ -768,7 +768,8 @@ task automatic test_config();
   for (int s = 0; s < SLICES; s++) begin
     ring_write(0, 'h004 + s, 16'h0001);
   end
-  test_full_slice_turns();
+  test_full_slice_turns(2, 1'b0);
+  test_full_slice_turns(0, 1'b1);
   test_lone_queues();
   test_queue_shares(1, 5, 9, 16);
   test_queue_shares(0, 12, 4, 40);
@@ -807,9 +808,9 @@ endfunction
 // over nine queues, so its buffer takes the next starts while another slice's four-beat packet leaves, and it
 // takes three picks to each one of the others while it has packets left. It never takes more than three in a row
 // while another slice waits, because the pick after three follows the turn order, in which a slice of
-// SLICE_WEIGHT 1 passes the turn after one packet.
-task automatic test_full_slice_turns();
-  localparam int FULL_SLICE = 2;
+// SLICE_WEIGHT 1 passes the turn after one packet. The waiting WR is inline-only, or gathered with inline bytes,
+// so that it waits once its gather beat is checked.
+task automatic test_full_slice_turns(int full_slice, bit gathered_wait);
   localparam int MOST_IN_A_ROW = 3;
   localparam int READY_WRS = 18;
   localparam int READY_QUEUES = 9;
@@ -845,26 +846,32 @@ task automatic test_full_slice_turns();
   pending = '{0, 0, 0, 0};
   for (int i = 0; i < OTHER_WRS; i++) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (s != FULL_SLICE) begin
+      if (s != full_slice) begin
         send(inline_request(s * QUEUES_PER_SLICE + random.below(QUEUES_PER_SLICE), random.range(97, 128)));
         pending[s]++;
       end
     end
   end
   lengths = '{32, 0, 0, 0};
-  plug = gather_request(FULL_SLICE * QUEUES_PER_SLICE, 0, 1, lengths);
+  plug = gather_request(full_slice * QUEUES_PER_SLICE, 0, 1, lengths);
   send(plug);
   for (int i = 0; i < INLINE_ROWS * 32 / MAX_INLINE_BYTES; i++) begin
-    send(inline_request(FULL_SLICE * QUEUES_PER_SLICE, MAX_INLINE_BYTES));
+    send(inline_request(full_slice * QUEUES_PER_SLICE, MAX_INLINE_BYTES));
   end
   for (int i = 0; i < READY_WRS; i++) begin
     lengths = '{0, 0, 0, 0};
     lengths[0] = random.range(1, 32);
-    ready.push_back(gather_request(FULL_SLICE * QUEUES_PER_SLICE + 1 + i % READY_QUEUES, 0, 1, lengths));
+    ready.push_back(gather_request(full_slice * QUEUES_PER_SLICE + 1 + i % READY_QUEUES, 0, 1, lengths));
     send(ready[i]);
-    pending[FULL_SLICE]++;
+    pending[full_slice]++;
   end
-  waiting = inline_request(FULL_SLICE * QUEUES_PER_SLICE + 1 + READY_QUEUES, random.range(1, 32));
+  if (gathered_wait) begin
+    lengths = '{0, 0, 0, 0};
+    lengths[0] = random.range(1, MAX_READ_BYTES);
+    waiting = gather_request(full_slice * QUEUES_PER_SLICE + 1 + READY_QUEUES, random.range(1, 32), 1, lengths);
+  end else begin
+    waiting = inline_request(full_slice * QUEUES_PER_SLICE + 1 + READY_QUEUES, random.range(1, 32));
+  end
   send(waiting);
   wait_until_sent(3000);
 
@@ -905,30 +912,30 @@ task automatic test_full_slice_turns();
     slice = egress_slice_log[i];
     others = 0;
     for (int s = 0; s < SLICES; s++) begin
-      if (s != FULL_SLICE) begin
+      if (s != full_slice) begin
         others += pending[s];
       end
     end
     if (egress_cycle_log[i] < release_cycle) begin
       order = {order, $sformatf("(%0d)", slice)};
-    end else if (slice == FULL_SLICE) begin
+    end else if (slice == full_slice) begin
       run_length++;
       order = {order, $sformatf("%0d", slice)};
       if (run_length > limit && others > 0) begin
         fail($sformatf("slice %0d, which held up dispatch, took %0d picks in a row while other slices waited, the last at cycle %0d: %s",
-                       FULL_SLICE, run_length, egress_cycle_log[i], order));
+                       full_slice, run_length, egress_cycle_log[i], order));
       end
     end else begin
       order = {order, $sformatf("%0d", slice)};
-      if (run_length < least && pending[FULL_SLICE] > 0) begin
+      if (run_length < least && pending[full_slice] > 0) begin
         fail($sformatf("slice %0d took the turn at cycle %0d after %0d picks of slice %0d, which held up dispatch with %0d packets left: %s",
-                       slice, egress_cycle_log[i], run_length, FULL_SLICE, pending[FULL_SLICE], order));
+                       slice, egress_cycle_log[i], run_length, full_slice, pending[full_slice], order));
       end
       run_length = 0;
     end
     pending[slice]--;
   end
-  $display("config: egress order while slice %0d held up dispatch: %s", FULL_SLICE, order);
+  $display("config: egress order while slice %0d held up dispatch: %s", full_slice, order);
 
   // Send the plug's completion and drain
   hold_reads(plug, 1'b0);
