@@ -922,14 +922,16 @@ task automatic test_full_slice_turns(int full_slice, bit gathered_wait);
       run_length++;
       order = {order, $sformatf("%0d", slice)};
       if (run_length > limit && others > 0) begin
-        fail($sformatf("slice %0d, which held up dispatch, took %0d picks in a row while other slices waited, the last at cycle %0d: %s",
-                       full_slice, run_length, egress_cycle_log[i], order));
+        fail({$sformatf("slice %0d, which held up dispatch, took %0d picks in a row while other slices waited, ", full_slice,
+                        run_length),
+              $sformatf("the last at cycle %0d: %s", egress_cycle_log[i], order)});
       end
     end else begin
       order = {order, $sformatf("%0d", slice)};
       if (run_length < least && pending[full_slice] > 0) begin
-        fail($sformatf("slice %0d took the turn at cycle %0d after %0d picks of slice %0d, which held up dispatch with %0d packets left: %s",
-                       slice, egress_cycle_log[i], run_length, full_slice, pending[full_slice], order));
+        fail({$sformatf("slice %0d took the turn at cycle %0d after %0d picks of slice %0d, ", slice, egress_cycle_log[i],
+                        run_length, full_slice),
+              $sformatf("which held up dispatch with %0d packets left: %s", pending[full_slice], order)});
       end
       run_length = 0;
     end
