@@ -808,7 +808,7 @@ The sustained workload measures the throughput and gives the activity for full-l
 
 The completion port runs close to its limit of one beat a cycle. A slice needs about 8.8 KB of packets in flight at 1,000 cycles of latency, which its 32 WR slots carry as long as gathered packets average at least about 280 B. The workload's gathered packets are 512 B or more. As host latency grows, the staging pool is the first resource to run out, near 2,000 cycles by these figures, ahead of the tags. The fall of the rate in proportion to 1000 / latency that the interface allows beyond 1,000 cycles is therefore a floor.
 
-The engine does not reach 31.68 bytes a cycle on every seed of this workload. The work stream is one stream in WR order, so a header that waits for its slice's credits stops the work of every slice. A slice's 64 inline rows are what runs out: inline-only WRs that wait behind a gathered WR of their queue hold their rows for the gathered WR's host latency, and once one slice holds about 25 WRs its rows stay nearly full for one to two thousand cycles. The other slices then drain, their reads stop, and when the stream resumes their prefetch units issue several hundred read beats within a few hundred cycles. Those reads come due together, the host interleaves their beats over many WRs, and no WR completes until most of the burst is in, so egress idles for about 1,000 cycles while the completion port is busy. Pacing the reads at one beat a cycle and serving the waiting slice's reads first shortened these spells in simulation without removing them; with both and 128 inline rows a slice, none remained, so the inline buffer of the requirements bounds the rate on this workload. The throughput figures of the engine are in the project's run records.
+The work stream is one stream in WR order, so a header that waits for its slice's credits stops the work of every slice. Under this workload one slice at a time fills its 32 WR slots or its 64 inline rows, mostly with WRs that wait for their reads or behind a gathered WR of their queue. Left alone, the other slices drain while that slice empties, and the reads that they issue when the stream moves again come due at the host together. The completion port then carries a beat every cycle for several hundred cycles while no WR completes, and egress idles. Two mechanisms of the top prevent this (see *Read requests* and *Egress arbiter*). The slice that holds up dispatch is served first at egress and at the read port, so that it frees its slots and rows sooner, and reads are paced at the completion port's rate. The dips that remain last a few hundred cycles, when a cluster of due reads meets the completion port at 0.94 beats a cycle. Over a 12,000-cycle window such a dip can take a run just below 31.68 bytes a cycle, while over 40,000 cycles every run tried stays above it. The throughput figures of the engine are in the project's run records.
 
 Test
 ----
