@@ -796,6 +796,16 @@ function automatic void hold_reads(WorkRequest request, bit hold);
   end
 endfunction
 
+// Next slice after a given one in order 0, 1, 2, 3 with packets left, leaving one slice out
+function automatic int next_slice_with_packets(int after, int skipped, int pending [SLICES]);
+  for (int step = 1; step <= SLICES; step++) begin
+    if ((after + step) % SLICES != skipped && pending[(after + step) % SLICES] > 0) begin
+      return (after + step) % SLICES;
+    end
+  end
+  return -1;
+endfunction
+
 // The slice that holds up dispatch takes the egress turn ahead of the weighted round robin
 // Eight 256-byte inline WRs take all INLINE_ROWS of the full slice and wait in their queue behind a one-beat
 // gathered WR whose completion the host holds back, so a further inline WR to that slice waits in dispatch
@@ -803,13 +813,14 @@ endfunction
 // one-beat gathered WRs on nine other queues, whose reads are answered, all while egress is held. Egress then
 // runs, and every pick until the held completion is sent falls within the rule's window, but the first packet,
 // which may have been granted before the wait began, when the other slices' packets had reached their buffers.
-// That packet shows as valid before egress runs. The full slice's buffer holds a packet start at the first pick
-// after it, so that pick must be the full slice's. Its packets are one beat each, ready long before and spread
-// over nine queues, so its buffer takes the next starts while another slice's four-beat packet leaves, and it
-// takes three picks to each one of the others while it has packets left. It never takes more than three in a row
-// while another slice waits, because the pick after three follows the turn order, in which a slice of
-// SLICE_WEIGHT 1 passes the turn after one packet. The waiting WR is inline-only, or gathered with inline bytes,
-// so that it waits once its gather beat is checked.
+// That packet shows as valid before egress runs, and it counts in the full slice's first run when it is the full
+// slice's. The full slice's packets are one beat each, ready long before and spread over nine queues, so its
+// buffer takes the next starts while another slice's four-beat packet leaves, and it takes at least three picks
+// before each pick of another slice while it has packets left. The pick after three follows the round robin as if
+// the preferred picks had not happened, so with SLICE_WEIGHT 1 the other slices take turns in order 0, 1, 2, 3,
+// and the full slice takes up to 3 + 1 + 3 picks in a row where the turn passes its own place, and three
+// elsewhere. The first turn may fall anywhere in the order. The waiting WR is inline-only, or gathered with
+// inline bytes, so that it waits once its gather beat is checked.
 task automatic test_full_slice_turns(int full_slice, bit gathered_wait);
   localparam int MOST_IN_A_ROW = 3;
   localparam int READY_WRS = 18;
@@ -819,9 +830,12 @@ task automatic test_full_slice_turns(int full_slice, bit gathered_wait);
   int pending [SLICES];
   int run_length;
   int limit;
+  int most;
   int least;
-  int others;
   int slice;
+  int previous;
+  int expected;
+  bit passed;
   int low;
   int high;
   longint release_cycle;
@@ -830,7 +844,7 @@ task automatic test_full_slice_turns(int full_slice, bit gathered_wait);
   WorkRequest waiting;
   WorkRequest ready [$];
   string order;
-  limit = injecting("full_slice") ? MOST_IN_A_ROW - 1 : MOST_IN_A_ROW;
+  most = injecting("full_slice") ? MOST_IN_A_ROW - 1 : MOST_IN_A_ROW;
   least = injecting("held_turn") ? MOST_IN_A_ROW + 1 : MOST_IN_A_ROW;
   low = latency_low;
   high = latency_high;
@@ -907,32 +921,42 @@ task automatic test_full_slice_turns(int full_slice, bit gathered_wait);
 
   // Check the picks
   run_length = 0;
+  previous = -1;
   order = "";
   foreach (egress_slice_log[i]) begin
     slice = egress_slice_log[i];
-    others = 0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (s != full_slice) begin
-        others += pending[s];
-      end
-    end
-    if (egress_cycle_log[i] < release_cycle) begin
-      order = {order, $sformatf("(%0d)", slice)};
-    end else if (slice == full_slice) begin
+    order = {order, egress_cycle_log[i] < release_cycle ? $sformatf("(%0d)", slice) : $sformatf("%0d", slice)};
+    if (slice == full_slice) begin
       run_length++;
-      order = {order, $sformatf("%0d", slice)};
-      if (run_length > limit && others > 0) begin
+    end else begin
+
+      // Place the pick in the turn order
+      if (previous < 0) begin
+        expected = slice;
+        passed = slice == next_slice_with_packets(full_slice, full_slice, pending);
+      end else begin
+        expected = next_slice_with_packets(previous, full_slice, pending);
+        passed = (full_slice - previous + SLICES) % SLICES < (slice - previous + SLICES - 1) % SLICES + 1;
+      end
+      limit = passed ? 2 * most + 1 : most;
+
+      // Check the turn and the full slice's run before it
+      if (slice != expected) begin
+        fail({$sformatf("slice %0d took the turn at cycle %0d, but after slice %0d the turn order ", slice,
+                        egress_cycle_log[i], previous),
+              $sformatf("gives slice %0d while slice %0d held up dispatch: %s", expected, full_slice, order)});
+      end
+      if (run_length > limit) begin
         fail({$sformatf("slice %0d, which held up dispatch, took %0d picks in a row while other slices waited, ", full_slice,
                         run_length),
-              $sformatf("the last at cycle %0d: %s", egress_cycle_log[i], order)});
+              $sformatf("where the turn order allows %0d, before cycle %0d: %s", limit, egress_cycle_log[i], order)});
       end
-    end else begin
-      order = {order, $sformatf("%0d", slice)};
-      if (run_length < least && pending[full_slice] > 0) begin
+      if (run_length < least && pending[full_slice] > 0 && egress_cycle_log[i] >= release_cycle) begin
         fail({$sformatf("slice %0d took the turn at cycle %0d after %0d picks of slice %0d, ", slice, egress_cycle_log[i],
                         run_length, full_slice),
               $sformatf("which held up dispatch with %0d packets left: %s", pending[full_slice], order)});
       end
+      previous = slice;
       run_length = 0;
     end
     pending[slice]--;
