@@ -836,6 +836,7 @@ task automatic test_full_slice_turns(int full_slice, bit gathered_wait);
   int previous;
   int expected;
   bit passed;
+  bit turn_after_full;
   int low;
   int high;
   longint release_cycle;
@@ -846,6 +847,7 @@ task automatic test_full_slice_turns(int full_slice, bit gathered_wait);
   string order;
   most = injecting("full_slice") ? MOST_IN_A_ROW - 1 : MOST_IN_A_ROW;
   least = injecting("held_turn") ? MOST_IN_A_ROW + 1 : MOST_IN_A_ROW;
+  turn_after_full = injecting("after_full");
   low = latency_low;
   high = latency_high;
   latency_low = 20;
@@ -935,7 +937,7 @@ task automatic test_full_slice_turns(int full_slice, bit gathered_wait);
         expected = slice;
         passed = slice == next_slice_with_packets(full_slice, full_slice, pending);
       end else begin
-        expected = next_slice_with_packets(previous, full_slice, pending);
+        expected = next_slice_with_packets(turn_after_full ? full_slice : previous, full_slice, pending);
         passed = (full_slice - previous + SLICES) % SLICES < (slice - previous + SLICES - 1) % SLICES + 1;
       end
       limit = passed ? 2 * most + 1 : most;
