@@ -1440,7 +1440,44 @@ task automatic test_merge();
   end
   wait_drained(20000);
   $display("merge: 60 packets of interleaved eight-beat reads");
+  test_trailing_pieces(2);
   end_checks();
+endtask
+
+// Short pieces behind full inline rows, after inline-only packets in every egress FIFO entry
+// Each inline-only WR is one beat, and egress is held, so their first beats are stored in all six entries of the
+// slice's egress FIFO rather than sent straight through. Each gathered packet that follows has one to three full
+// inline rows, a short inline row and four pieces of a few bytes, at most five beats. Its first beat is complete
+// at once, but the short inline row takes a cycle alone and the first two pieces fill no beat with it, so the rest
+// trails by two cycles. The slice must hold the first beat until the last is in, so the packet leaves without a
+// gap; its four one-beat reads are far too few to excuse one.
+task automatic test_trailing_pieces(int slice);
+  int lengths [4];
+  int inline_length;
+  latency_low = 10;
+  latency_high = 60;
+
+  // Store inline-only first beats in the whole FIFO
+  egress_hold = 1'b1;
+  for (int q = 0; q < 18; q++) begin
+    send(inline_request(slice * QUEUES_PER_SLICE + q, 32));
+  end
+  wait_until_sent(2000);
+  wait_cycles(300);
+  egress_hold = 1'b0;
+  wait_drained(5000);
+
+  // Send the gathered packets one at a time
+  for (int i = 0; i < 8; i++) begin
+    inline_length = 32 * random.range(1, 3) + random.range(1, 16);
+    lengths[0] = random.range(1, 4);
+    lengths[1] = random.range(1, 4);
+    lengths[2] = random.range(1, 4);
+    lengths[3] = random.range(1, 4);
+    send(gather_request(slice * QUEUES_PER_SLICE + i, inline_length, 4, lengths));
+    wait_drained(2000);
+  end
+  $display("merge: 8 packets of short pieces behind inline rows on slice %0d after one-beat inline packets", slice);
 endtask
 
 // Workload under back-pressure on every port
