@@ -1,7 +1,7 @@
 Design review of the transmit data engine
 =========================================
 
-The plan was read twice by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case. Rows R1 to R8 come from the first reading and R9 to R14 from the second. R15 was found while the specification was written, and R19 by the testbench once the design was routed. The fixes are in the specification (*Transmit data engine specification*) or in the interface document (*Interface of the transmit data engine*), and the last column names the testbench run that covers it.
+The plan was read twice by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets, and reported only faults that they could show with a failing case. Rows R1 to R8 come from the first reading and R9 to R14 from the second. R15 was found while the specification was written, and R19 by the testbench once the design was routed. Rows R20 to R28 come from a third reading, of release 1.2's change to the top, which serves first the slice that holds up dispatch and paces the host reads. The fixes are in the specification (*Transmit data engine specification*) or in the interface document (*Interface of the transmit data engine*), and the last column names the testbench run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,48 @@ The plan was read twice by reviewers who had no part in it and had only the requ
      - minor
      - The design behaves as the specification's write buffer says, so the interface changed. A gap needs a span, ending no earlier than 26 cycles before the packet's first beat, in which completion beats for the slice reached half of its cycles plus six, which follows from the buffer's limit of seven and one write in every two cycles.
      - ``staging``
+   * - R20
+     - While a slice held up dispatch, a preferred egress pick moved the turn to it and loaded its weight, so the pick after three preferred ones always went to the next slice after it. With every weight 1 and the wait on slice 0, 400 picks went 300, 100, 0 and 0 to slices 0 to 3, and a wait can last as long as one host read.
+     - moderate
+     - A preferred pick leaves the turn and its count as they were, so the fourth pick goes on with the turn that it interrupted and every other slice keeps its place.
+     - ``config``
+   * - R21
+     - The interface did not say that a preferred pick moved the turn, and its bound of three picks in a row was false for a slice of weight 15 that held the turn. A checker written from it would fail on the engine.
+     - moderate
+     - The interface states the rule exactly: preferred picks come at most three in a row, leave the turn order as it was, and the pick after three follows the turn order, which may choose the same slice.
+     - ``config``
+   * - R22
+     - The preference was stated for an accepted, well-formed WR, but dispatch raises it once the header (and gather beat) has passed its checks. A 256-byte inline WR of nine beats waits with four of them in dispatch and is not yet accepted, and it can still turn out malformed.
+     - moderate
+     - The interface words the condition on the WR at the head of dispatch whose header has passed its checks, and says that it may not be accepted yet and may turn out malformed.
+     - ``config``
+   * - R23
+     - The cycles at which the preference starts and ends depend on the credit returns inside the engine, so a checker at the ports cannot place them.
+     - minor
+     - The interface leaves those cycles free. The bench judges only picks made well inside a wait that it holds open with a withheld completion.
+     - ``config``
+   * - R24
+     - The read preference has no cap. While one slice holds up dispatch and keeps its two-entry request queue at the top full, the reads of the other slices wait. This is a judgement, not a proof, because the documents do not give the request loop's cycles.
+     - minor
+     - None. Read order among slices is free in the interface, and the wait ends once the waiting slice frees a WR slot or inline rows, which needs only its own reads and the host. A cap of three in a row, as at egress, left 2 of the throughput check's 80 runs below 31.68 bytes a cycle. Listed in the README.
+     - ``make check-throughput``
+   * - R25
+     - The bound of 136 + W read beats in W cycles was not derived, and the pacing bucket was not described.
+     - minor
+     - The specification describes the 128-token bucket, where its tokens are taken and why at most one granted read waits at the port, and derives the bound.
+     - every run
+   * - R26
+     - No run checked the new rules, so mutants of the cap, the turn and the bucket could survive.
+     - moderate
+     - The bench checks the read bound in every run and the preference in a directed case of ``config``, each with planted faults that fail it.
+     - every run, ``config``
+   * - R27
+     - One seed outside the throughput check read 31.589 bytes a cycle over 12,000 cycles, below 31.68.
+     - moderate
+     - None in the design. The interface's figure is an average over the steady state. Over 200 further seeds, three 12,000-cycle windows read below 31.68, and the same seeds read 31.81 to 31.88 over 40,000 cycles. The check keeps its seeds, and the README lists the short-window dips.
+     - ``make check-throughput``
+   * - R28
+     - The specification's sustained workload section, the README and the pending list still described release 1.1, and the specification did not place the flag or its registers.
+     - minor
+     - Brought up to date with release 1.2 and its runs.
+     - none

@@ -285,3 +285,22 @@ check-throughput: $(THROUGHPUT)/obj/bench
 	  xargs -P $(CHECK_THREADS) -L1 sh -c 'timeout 600 $(THROUGHPUT)/obj/bench +verilator+seed+1 +test=workload "$$@" +period_ns=1 \
 	  > $(THROUGHPUT)/logs/$$0.log 2>&1; true'
 	@python3 tests/throughput.py --logs $(THROUGHPUT)/logs --expect $(THROUGHPUT_RUNS) --summary $(THROUGHPUT)/summary.txt
+
+# Survey of further seeds, a report rather than a check
+# Seeds 65 to 264 run over 12,000 cycles, and each seed that reads below the floor runs again over 40,000 cycles, so
+# that a short dip can be told from a lower steady rate. The summary's verdict is printed, and make goes on.
+THROUGHPUT_SURVEY := $(CHECKS)/throughput_survey
+.PHONY: throughput-survey
+throughput-survey: $(THROUGHPUT)/obj/bench
+	@rm -rf $(THROUGHPUT_SURVEY) && mkdir -p $(THROUGHPUT_SURVEY)/short $(THROUGHPUT_SURVEY)/long
+	@echo "throughput-survey: seeds 65 to 264 over 12,000 cycles on $(CHECK_THREADS) threads"
+	@seq 65 264 | xargs -P $(CHECK_THREADS) -I{} sh -c 'timeout 600 $(THROUGHPUT)/obj/bench +verilator+seed+1 +test=workload \
+	  +seed={} +period_ns=1 > $(THROUGHPUT_SURVEY)/short/w12k_s{}.log 2>&1; true'
+	@python3 tests/throughput.py --logs $(THROUGHPUT_SURVEY)/short --expect 200 --summary $(THROUGHPUT_SURVEY)/short.txt; true
+	@awk '$$2 != "-" && $$2 < 31.68 && $$1 ~ /^w12k_s/ { sub("w12k_s", "", $$1); print $$1 }' $(THROUGHPUT_SURVEY)/short.txt \
+	  > $(THROUGHPUT_SURVEY)/below.txt
+	@echo "throughput-survey: $$(wc -l < $(THROUGHPUT_SURVEY)/below.txt) seeds again over 40,000 cycles"
+	@xargs -P $(CHECK_THREADS) -I{} sh -c 'timeout 900 $(THROUGHPUT)/obj/bench +verilator+seed+1 +test=workload +seed={} \
+	  +window=40000 +period_ns=1 > $(THROUGHPUT_SURVEY)/long/w40k_s{}.log 2>&1; true' < $(THROUGHPUT_SURVEY)/below.txt
+	@if [ -s $(THROUGHPUT_SURVEY)/below.txt ]; then python3 tests/throughput.py --logs $(THROUGHPUT_SURVEY)/long \
+	  --expect $$(wc -l < $(THROUGHPUT_SURVEY)/below.txt) --summary $(THROUGHPUT_SURVEY)/long.txt; fi; true
