@@ -149,6 +149,7 @@ module tde_tb;
   int read_ready_percent = 100;
   int completion_percent = 100;
   int error_percent = 0;
+  WorkRequest error_cleared = null;
   int reads_in_flight = 0;
   longint reads_total = 0;
   longint beats_sent = 0;
@@ -487,15 +488,20 @@ module tde_tb;
     read.withheld = 1'b0;
     read.kept_for_last = 1'b0;
     read.entry = entry;
-    if (entry != null && error_percent > 0 && core_random.chance(error_percent)) begin
+    if (entry != null && entry.owner != error_cleared && error_percent > 0 && core_random.chance(error_percent)) begin
       read.error = 1'b1;
       read.error_beat = core_random.below(read.beats);
+
+      // Clear the error only on the first failed read of a WR, and keep its later reads clean
+      // A second failed read of the same WR would drop it anyway and hide the fault.
+      if (!entry.owner.failed && injecting("error_ignored")) begin
+        read.error = 1'b0;
+        error_cleared = entry.owner;
+        $display("faults: error cleared on the first failed read of %s", entry.owner.describe());
+      end
       if (!entry.owner.failed) begin
         entry.owner.failed = 1'b1;
         counters.wr_dropped[entry.owner.slice]++;
-      end
-      if (injecting("error_ignored")) begin
-        read.error = 1'b0;
       end
     end
     if (injecting("hang")) begin
