@@ -1115,7 +1115,8 @@ endtask
 // 0 to 3q + 1, so the count of the quantum-3 queue minus three times the count of the quantum-1 queue lies
 // in -3*(3*1 + 1) to 1*(3*3 + 1), that is -12 to 10. A queue counts as busy while it holds at least LOWEST
 // WRs not yet on egress, one more than the FIFO, the top's buffer and the sequencer can hold picked. The
-// first skip packets are left out while both backlogs settle.
+// first skip packets are left out while both backlogs settle, and the window is the first WINDOW packets in a
+// row after them in which both queues are busy.
 task automatic test_queue_shares(int slice, int low_queue, int high_queue, int skip);
   localparam int WINDOW = 64;
   localparam int LOWEST = EGRESS_FIFO_BEATS + EGRESS_CREDITS + 2;
@@ -1124,6 +1125,7 @@ task automatic test_queue_shares(int slice, int low_queue, int high_queue, int s
   int quanta [2];
   int counts [2];
   int taken;
+  int longest;
   int difference;
   string order;
   low = slice * QUEUES_PER_SLICE + low_queue;
@@ -1159,20 +1161,32 @@ task automatic test_queue_shares(int slice, int low_queue, int high_queue, int s
   log_egress = 1'b0;
   egress_ready_percent = 100;
 
-  // Count both queues over a window in which both keep a backlog beyond the egress path
+  // Count both queues over WINDOW packets in a row in which both keep a backlog beyond the egress path
+  // Start the count again after any packet sent below that backlog. Egress at 40% can run ahead of the work port
+  // for a few dozen packets, and how far depends on the state and the draws the case starts from.
   counts = '{0, 0};
   taken = 0;
+  longest = 0;
   order = "";
   foreach (egress_queue_log[i]) begin
     if (egress_queue_log[i] != low && egress_queue_log[i] != high) begin
       fail($sformatf("queue %0d sent a packet while slice %0d held only queues %0d and %0d", egress_queue_log[i], slice,
                      low, high));
-    end else if (i >= skip && taken < WINDOW && egress_depth_log[i] >= LOWEST) begin
-      counts[egress_queue_log[i] == high ? 1 : 0]++;
-      order = {order, egress_queue_log[i] == high ? "b" : "a"};
-      taken++;
-    end else if (taken > 0 && taken < WINDOW) begin
-      break;
+    end else if (i >= skip && taken < WINDOW) begin
+      if (egress_depth_log[i] >= LOWEST) begin
+        counts[egress_queue_log[i] == high ? 1 : 0]++;
+        order = {order, egress_queue_log[i] == high ? "b" : "a"};
+        taken++;
+        longest = taken > longest ? taken : longest;
+      end else begin
+        if (taken > 0) begin
+          $display("config: count restarted at packet %0d after %0d packets, backlog %0d below %0d", i, taken,
+                   egress_depth_log[i], LOWEST);
+        end
+        counts = '{0, 0};
+        taken = 0;
+        order = "";
+      end
     end
   end
   difference = counts[1] - 3 * counts[0];
@@ -1180,7 +1194,8 @@ task automatic test_queue_shares(int slice, int low_queue, int high_queue, int s
   $display("config: quanta %0d and %0d on queues %0d and %0d of slice %0d gave the order %s", quanta[0], quanta[1],
            low % QUEUES_PER_SLICE, high % QUEUES_PER_SLICE, slice, order);
   if (taken < WINDOW) begin
-    fail($sformatf("queues with quanta 1 and 3 stayed busy for only %0d of the %0d packets counted", taken, WINDOW));
+    fail($sformatf("queues with quanta 1 and 3 stayed busy for at most %0d packets in a row, fewer than the %0d counted",
+                   longest, WINDOW));
   end
   if (difference < -12 || difference > 10) begin
     fail($sformatf("queues with quanta 1 and 3 sent %0d and %0d one-beat packets while both were busy, outside 1:3 by %0d",
