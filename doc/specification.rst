@@ -857,7 +857,7 @@ The testbench is self-checking and is written from the interface document and th
      - Every register of every node through the ring: reset values, read and write, clearing writes while counting, the status of a bad address and frames addressed to no node. Then the slice weights, every queue alone, two queues with quanta 1 and 3, and every queue of every slice with ``QUANTUM`` 1 against queues of the default quantum, which must leave it waiting for a refill. Last, in each slice, a WR waits alone on its queue's deficit for about 128 refills, so that only the slice's ``busy`` keeps its clock running.
      - Packet order of each case
    * - ``staging``
-     - Many queues of one slice starting 4,096-byte WRs at once, four WRs with gather lengths 1025, 1023, 1025 and 1023 on queues 0 to 3, and queues whose limit is below their packet's slot count. Then, in every slice, a 4,096-byte packet streams while completion beats of 31 short WRs arrive one a cycle, mostly into one bank, which fills the write buffer to its limit. Every WR drains, and ``STATUS`` shows 64 free slots afterwards.
+     - Many queues of one slice starting 4,096-byte WRs at once, four WRs with gather lengths 1025, 1023, 1025 and 1023 on queues 0 to 3, and queues whose limit is below their packet's slot count. Four 16-slot WRs per slice on queues with ``STAGING_LIMIT`` 1 then take every staging slot at once with their completions held, and after they drain every queue must take a WR of one or two slots. Then, in every slice, a 4,096-byte packet streams while completion beats of 31 short WRs arrive one a cycle, mostly into one bank, which fills the write buffer to its limit. Every WR drains, and ``STATUS`` shows 64 free slots afterwards.
      - Cycles to drain
    * - ``merge``
      - Inline WRs of 256 bytes to one slice, gathered WRs in every WR slot of a slice, packets of several short gather pieces with no gap in ``egress_tvalid``, one-beat reads among short packets, and interleaved eight-beat reads.

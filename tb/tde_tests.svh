@@ -1267,10 +1267,86 @@ task automatic test_staging();
   ring_check(1, 'h04A);
   ring_check(1, 'h04B);
   $display("staging: queues of slice 0 with staging limits 1, 6 and 17 drained");
+  test_slot_release();
   for (int s = 0; s < SLICES; s++) begin
     test_write_buffer(s);
   end
   end_checks();
+endtask
+
+// Held counts after every staging slot has been taken and freed
+// Four 16-slot WRs on different queues fill a slice's pool exactly, so with their completions held every physical
+// slot is taken before any is freed. A release counted against the wrong queue leaves the count of the queue that
+// took the slot high, which shows under STAGING_LIMIT 1, and the other count below zero, which refuses any WR. So
+// only the filling queues take limit 1, and every queue then gets a small WR.
+task automatic test_slot_release();
+  localparam int FILL_WRS = STAGING_SLOTS / 16;
+  logic [6:0] saved [$];
+  logic [15:0] status;
+  int lengths [4];
+  int count;
+  int base;
+  longint start;
+  WorkRequest fills [$];
+
+  // Choose the filling queues and set their limits to 1
+  for (int s = 0; s < SLICES; s++) begin
+    base = random.below(QUEUES_PER_SLICE);
+    for (int i = 0; i < FILL_WRS; i++) begin
+      count = random.range(1, 4);
+      lengths = '{0, 0, 0, 0};
+      for (int p = 0; p < count; p++) begin
+        lengths[p] = 32 * ((MAX_PACKET_BYTES / 32 * (p + 1)) / count - (MAX_PACKET_BYTES / 32 * p) / count);
+      end
+      fills.push_back(gather_request(s * QUEUES_PER_SLICE + (base + 8 * i) % QUEUES_PER_SLICE, 0, count, lengths));
+    end
+  end
+  foreach (fills[i]) begin
+    saved.push_back(registers.staging_limit[fills[i].slice][fills[i].queue]);
+    ring_write(fills[i].slice + 1, 'h040 + fills[i].queue, 16'h0001);
+  end
+
+  // Fill every pool with completions held
+  completion_percent = 0;
+  foreach (fills[i]) begin
+    send(fills[i]);
+  end
+  wait_until_sent(1000);
+  start = cycle;
+  foreach (fills[i]) begin
+    while (!all_reads_issued(fills[i]) && cycle - start < 5000) begin
+      @(posedge core_clk);
+    end
+    if (!all_reads_issued(fills[i])) begin
+      fail($sformatf("%s did not issue all its reads into a pool it fills", fills[i].describe()));
+      break;
+    end
+  end
+  for (int s = 0; s < SLICES; s++) begin
+    ring_read(s + 1, 'h082, status);
+    if (status[14:8] != 0) begin
+      fail($sformatf("slice %0d shows %0d free staging slots with its pool full", s, status[14:8]));
+    end
+  end
+
+  // Free every slot
+  completion_percent = 100;
+  wait_drained(10000);
+  $display("staging: every staging slot of every slice taken and freed, by 16-slot WRs of queues with limit 1");
+
+  // Send a WR of one or two slots to every queue
+  for (int q = 0; q < QUEUES; q++) begin
+    lengths = '{0, 0, 0, 0};
+    lengths[0] = random.range(1, 2 * MAX_READ_BYTES);
+    send(gather_request(q, 0, 1, lengths));
+  end
+  wait_drained(10000);
+  $display("staging: every queue took a WR of one or two slots after its pool was fully used");
+
+  // Restore the limits
+  foreach (fills[i]) begin
+    ring_write(fills[i].slice + 1, 'h040 + fills[i].queue, 16'(saved[i]));
+  end
 endtask
 
 function automatic bit all_reads_issued(WorkRequest request);
