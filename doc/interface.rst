@@ -217,9 +217,9 @@ Order
 - Within a slice, queues take turns by deficit-weighted round robin. A queue whose head packet is ready and whose deficit is not negative may be picked; the pick takes the next such queue after the last pick in queue order, and subtracts the packet's beats from its deficit. When no queue with a ready packet has a deficit of zero or more, every queue adds its ``QUANTUM`` to its deficit, up to a ceiling of twice its quantum. A queue that holds no WR has its deficit set to zero.
 - Among slices, whole packets take turns by weighted round robin. A slice whose buffer at the top holds the start of a packet sends up to ``SLICE_WEIGHT`` packets in a row. Its turn passes to the next slice in order 0, 1, 2, 3 with such a packet once it has sent ``SLICE_WEIGHT`` packets, or earlier when no next packet has reached its buffer as its current one ends and another slice's buffer holds the start of one.
 - A slice that holds up the work stream is picked ahead of this order. Dispatch holds up the stream while the WR at its head, whose header beat (and gather beat, for a gathered WR) has passed its checks, cannot start because the WR's slice has no free WR slot or too few free inline rows. Such a WR may not have been accepted yet, and may still turn out malformed. During the wait that slice is picked whenever its buffer holds the start of a packet. Such preferred picks come at most three in a row, and the pick after three follows the turn order, which may choose the same slice. Preferred picks leave the turn order as it was, so the turn that they interrupted goes on afterwards. When the preference starts and ends relative to the ports is free, because dispatch sees a freed WR slot or inline row a few cycles after the slice frees it.
-- Beats of one packet leave without a gap while ``egress_tready`` is high, unless, over some span of consecutive cycles that ends no earlier than 26 cycles before the packet's first beat and no later than its last beat, completion beats for that packet's slice arrived in at least half of the span's cycles plus six. Packets follow each other without a gap when the next one has reached its slice's buffer at the top. A queue is picked at most once in five cycles, and each replenish takes two cycles, so short packets of few queues can leave with gaps between them.
+- Beats of one packet leave without a gap while ``egress_tready`` is high, unless, over some span of consecutive cycles that ends no earlier than 26 cycles before the packet's first beat and no later than its last beat, completion beats for that packet's slice arrived in at least half of the span's cycles plus six. Packets follow each other without a gap when the next one has reached its slice's buffer at the top. You can check this at the ports in one case. When the engine holds only two WRs, both of one slice and with no malformed WR between them, and the packet that leaves second is inline-only, it follows the first without a gap while ``egress_tready`` is high, provided its WR was accepted at least 16 cycles before the first packet's first beat and the first packet has at least four beats. A queue is picked at most once in five cycles, and each replenish takes two cycles, so short packets of few queues can leave with gaps between them.
 
-While a packet streams, the slice's staging write buffer writes at least one beat in every two cycles after the first of a span that starts with it empty, even when every beat goes to one bank, and it takes a cycle from the packet's reads only when it would otherwise hold seven beats, so a gap needs at least ``7 + floor((W - 1) / 2)``, which is at least ``W / 2 + 6``, beats in a span of ``W`` cycles. The 26 cycles cover the 5 from the completion port to the buffer, the cycle of the forced write, the 6 from a staging read to ``egress_tvalid`` and the 14 beats that the slice's egress FIFO, its buffer at the top and the output skid buffer can hold.
+While a packet streams, the slice's staging write buffer writes at least one beat in every two cycles after the first of a span that starts with it empty, even when every beat goes to one bank, and it takes a cycle from the packet's reads only when it would otherwise hold seven beats, so a gap needs at least ``7 + floor((W - 1) / 2)``, which is at least ``W / 2 + 6``, beats in a span of ``W`` cycles. The 26 cycles cover the 5 from the completion port to the buffer, the cycle of the forced write, the 6 from a staging read to ``egress_tvalid`` and the 14 beats that the slice's egress FIFO, its buffer at the top and the output skid buffer can hold. In the check of back-to-back packets, the 16 cycles are the latency of an inline-only WR. The four beats cover a second pick of the same queue, which comes at least five cycles after the first and waits two more for a replenish, while the slice holds back a short packet's first beat until all of it is in its egress FIFO.
 
 Which of two ready packets of different queues or slices leaves first is set by these rules alone; the testbench checks order only within a queue.
 

@@ -860,7 +860,7 @@ The testbench is self-checking and is written from the interface document and th
      - Many queues of one slice starting 4,096-byte WRs at once, four WRs with gather lengths 1025, 1023, 1025 and 1023 on queues 0 to 3, and queues whose limit is below their packet's slot count. Four 16-slot WRs per slice on queues with ``STAGING_LIMIT`` 1 then take every staging slot at once with their completions held, and after they drain every queue must take a WR of one or two slots. Then, in every slice, a 4,096-byte packet streams while completion beats of 31 short WRs arrive one a cycle, mostly into one bank, which fills the write buffer to its limit. Every WR drains, and ``STATUS`` shows 64 free slots afterwards.
      - Cycles to drain
    * - ``merge``
-     - Inline WRs of 256 bytes to one slice, gathered WRs in every WR slot of a slice, packets of several short gather pieces with no gap in ``egress_tvalid``, one-beat reads among short packets, and interleaved eight-beat reads.
+     - Inline WRs of 256 bytes to one slice, gathered WRs in every WR slot of a slice, packets of several short gather pieces with no gap in ``egress_tvalid``, one-beat reads among short packets, and interleaved eight-beat reads. Last, each of 32 pairs is a gathered packet of four to eight beats and then an inline-only packet of the same slice, on one queue or two. The inline-only packet must follow without a gap whenever its WR was accepted at least 16 cycles before the first packet's first beat.
      - Bytes a cycle of the inline WRs
    * - ``backpressure``
      - The workload with egress, reads, completions and the work source held back at random. Then the read port is held twice for 500 cycles while two gathered WRs wait on each of half the queues of every slice, and egress is held for 1,500 cycles.

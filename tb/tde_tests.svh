@@ -1532,6 +1532,7 @@ task automatic test_merge();
   wait_drained(20000);
   $display("merge: 60 packets of interleaved eight-beat reads");
   test_trailing_pieces(2);
+  test_follow_on(FOLLOW_PAIRS);
   end_checks();
 endtask
 
@@ -1569,6 +1570,85 @@ task automatic test_trailing_pieces(int slice);
     wait_drained(2000);
   end
   $display("merge: 8 packets of short pieces behind inline rows on slice %0d after one-beat inline packets", slice);
+endtask
+
+// Inline-only packets behind a packet of at least four beats of their slice
+// Each pair is a gathered WR of four to eight beats and then an inline-only WR of the same slice, alone in the
+// engine. When the inline-only WR was accepted at least FOLLOW_LEAD cycles before the first packet's first beat,
+// its packet must follow the first one without a gap. A pair on two queues takes the second WR only after the
+// first one's reads are answered, since an inline-only WR that is ready sooner is picked first.
+task automatic test_follow_on(int pairs);
+  int lengths [4];
+  int beats;
+  int count;
+  int total;
+  int inline_length;
+  int slice;
+  int first_queue;
+  int second_queue;
+  int checked;
+  longint previous_last;
+  longint lead;
+  longint gap;
+  WorkRequest previous;
+  WorkRequest next;
+  latency_low = 30;
+  latency_high = 60;
+  checked = 0;
+  for (int pair = 0; pair < pairs; pair++) begin
+    slice = random.below(SLICES);
+    first_queue = random.below(QUEUES_PER_SLICE);
+    second_queue = first_queue;
+    if (pair % 2 == 1) begin
+      second_queue = (first_queue + random.range(1, QUEUES_PER_SLICE - 1)) % QUEUES_PER_SLICE;
+    end
+
+    // Send the first packet of four to eight beats
+    beats = random.range(FOLLOW_BEATS, 8);
+    total = 32 * (beats - 1) + random.range(1, 32);
+    count = random.range(1, MAX_GATHER);
+    inline_length = random.chance(50) ? random.range(0, total - count) : 0;
+    generator.split(total - inline_length, count, lengths);
+    previous = gather_request(slice * QUEUES_PER_SLICE + first_queue, inline_length, count, lengths);
+    send(previous);
+    while (previous.accepted_cycle < 0) begin
+      @(posedge core_clk);
+    end
+
+    // Send the inline-only WR
+    if (second_queue == first_queue) begin
+      wait_cycles(random.range(0, 40));
+    end else begin
+      while (previous.open_reads > 0 || !all_reads_issued(previous)) begin
+        @(posedge core_clk);
+      end
+    end
+    next = inline_request(slice * QUEUES_PER_SLICE + second_queue, random.range(1, MAX_INLINE_BYTES));
+    send(next);
+    wait_drained(3000);
+
+    // Check the hand-over
+    if (next.first_valid_cycle < previous.first_valid_cycle) begin
+      continue;
+    end
+    previous_last = egress_last_cycles[egress_last_cycles.size() - 2];
+    lead = previous.first_valid_cycle - next.accepted_cycle;
+    gap = next.first_valid_cycle - previous_last - 1;
+    if (lead < FOLLOW_LEAD) begin
+      continue;
+    end
+    checked++;
+    if (gap != 0 || injecting("follow")) begin
+      fail({$sformatf("inline-only %s accepted %0d cycles before the first beat of %s (%0d beats), ", next.describe(),
+                      lead, previous.describe(), beats),
+            $sformatf("but its first beat left %0d cycles after that packet's last beat", gap + 1)});
+    end
+  end
+  if (checked < pairs / 4) begin
+    fail($sformatf("follow-on checked in only %0d of %0d pairs", checked, pairs));
+  end
+  $display("merge: %0d of %0d inline-only packets accepted %0d cycles ahead followed the packet before them without a gap",
+           checked, pairs, FOLLOW_LEAD);
 endtask
 
 // Workload under back-pressure on every port
