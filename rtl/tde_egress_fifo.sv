@@ -119,7 +119,7 @@ module tde_egress_fifo
   end
 
   // Decide whether the head beat goes
-  // A packet's first beat waits for four beats or its last beat in the FIFO. An
+  // A packet's first beat waits for PREFILL beats or its last beat in the FIFO. An
   // inline-only packet's first beat goes at once, and a first beat that meets an
   // empty FIFO skips the storage when it may go.
   assign credit_held = credits != '0 || eg_credit;
