@@ -1,3 +1,110 @@
+Release 1.2 of the transmit data engine
+=======================================
+
+Release 1.2 meets the egress throughput target of the sustained workload, which release 1.1 missed on most seeds. It changes three units of the top and the testbench, and keeps the slice's logic and every layout script of release 1.1. Both levels' layouts and sign-offs come from one ``make signoff`` run from an empty build folder at commit 006c6eb (runs 58 and 59).
+
+What changed
+------------
+
+- Dispatch flags the slice whose WR slot or inline rows its checked WR at the head waits for, because such a wait stops the work of every slice.
+- The egress arbiter picks the flagged slice whenever its buffer holds the start of a packet, at most three times in a row. These picks leave the turn order as it was, so every other slice keeps its place in it.
+- The read arbiter serves the flagged slice's read requests first, and paces reads with a bucket of 128 beat tokens that refills at one a cycle, the completion port's rate. At most 136 + W read beats move in any W cycles.
+- The interface states both rules, and one port-visible case of back-to-back packets. The bench checks each of them and gained cases for two mutants of the slice that the new traffic no longer caught.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.1
+     - Bar
+     - Release 1.2
+     - Met
+   * - Egress throughput, ``make check-throughput``
+     - 44 of 64 runs over 12,000 cycles and 15 of 16 over 40,000 below 31.68 (least 26.13)
+     - every run at least 31.68
+     - 0 of 80 below, least 31.717
+     - yes
+   * - Seeds 65 to 264, ``make throughput-survey``
+     - not run
+     - a report, no bar
+     - 3 of 200 windows of 12,000 cycles below 31.68 (least 31.355), those seeds 31.81 to 31.88 over 40,000 cycles
+     - see open items
+   * - Setup at SS, hold at FF, each level
+     - slice +45.3 and +12.1 ps, top +8.3 and +11.8 ps
+     - no negative slack
+     - slice +45.3 and +12.1 ps, top +27.5 and +13.2 ps
+     - yes
+   * - Flat setup at SS and hold at FF
+     - +33.31 and +12.44 ps
+     - no negative slack
+     - +32.19 and +13.60 ps
+     - yes
+   * - ``core_clk`` insertion at SS, late mean without derates
+     - slice 272.5 ps, top's registers 571.5 ps
+     - slice at most 300 ps, top's registers at most 600 ps
+     - slice 272.5 ps, top's registers 529.9 ps
+     - yes
+   * - Full-load standard-cell power by the sign-offs
+     - 45.54 mW
+     - at most 50.2 mW
+     - 45.63 mW
+     - yes
+   * - Clock network dynamic power at full load
+     - 20.34 mW
+     - at most 24.5 mW
+     - 21.15 mW
+     - yes
+   * - Idle standard-cell power
+     - 4.38 mW, 9.6% of full load
+     - at most 5.14 mW, and within 15% of full load
+     - 5.05 mW, 11.1% of full load
+     - yes
+   * - One slice at a quarter rate, standard cells
+     - 16.03 mW, 35.2% of full load
+     - at most 17.47 mW, and within 40% of full load
+     - 16.69 mW, 36.6% of full load
+     - yes
+   * - Static drop at full load
+     - slice 0.288%, top 1.088% (worst rail)
+     - slice 0.5%, top 1.9%
+     - slice 0.288%, top 1.043% (worst rail)
+     - yes
+   * - Drop of both levels at 1.25 times full load
+     - 1.57% on ``VDD``, 1.72% on ``VSS``
+     - at most 3% per rail
+     - 1.66% on ``VDD``, 1.64% on ``VSS``
+     - yes
+   * - Mutants, slice and top draws
+     - 26 and 27 of 30, 16 and 18 of 20
+     - 26 of 30 and 14 of 20
+     - 26 and 27 of 30, 16 and 18 of 20
+     - yes
+   * - Inline latency
+     - 16 cycles
+     - at most 16
+     - 16 cycles
+     - yes
+   * - Cells after synthesis, slice and top
+     - 47,216 and 27,254
+     - about 25,000 and 12,000 planned, within the size check
+     - 47,216 and 27,528
+     - yes
+
+The slice's layout is that of release 1.1, so its outline, utilization, scan chains and SLVT share are unchanged. Power and drop are estimates, because they rest on the kit's typical-only SRAM views and on the macro powers of the specification. Runs 58 and 59 are the sign-offs, run 60 the throughput check within the same ``make signoff``, run 61 the survey, and ``make reports`` on the same layouts gave the insertion, the clock power and the drop of both levels.
+
+The release runs of the sign-off (``--release``) and DRC at further window seeds were not run for release 1.2.
+
+Open items
+----------
+
+- Three of 200 further seeds read below 31.68 bytes a cycle over 12,000 cycles, in dips of a few hundred cycles when a cluster of due reads meets the completion port, which the workload keeps 94% busy. Over 40,000 cycles those seeds pass.
+- The read preference has no cap, so the other slices' reads wait while the slice that holds up dispatch keeps its request queue at the top full.
+- Idle standard-cell power rose by 0.67 mW, mostly in the top's clock network, whose tree holds 1,142 buffers against 788. The cause was not analysed.
+- The open items of release 1.1 below stand, apart from its missed throughput.
+
 Release 1.1 of the transmit data engine
 =======================================
 
