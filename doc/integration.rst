@@ -56,7 +56,7 @@ Clocks
 
 The engine stops and wakes its slices' clocks itself, so you supply ``core_clk`` free-running in functional mode. The two clocks need no phase relation, because every crossing between them passes the engine's synchronizers.
 
-The table gives the insertion delay of each branch as the earliest and latest rising arrival at the clock pins of its registers and SRAMs, and the skew as their difference. A slice's figures count its registers through the top's tree and its own. The arrivals are late ones without derates, from the layouts of commit d0324f3. ``make reports-clock`` writes them for every corner, with the early arrivals and the figures of each level alone.
+The table gives the insertion delay of each branch as the earliest and latest rising arrival at the clock pins of its registers and SRAMs, and the skew as their difference. A slice's figures count its registers through the top's tree and its own. The arrivals are late ones without derates, from the layouts of commit 006c6eb (release 1.2). ``make reports-clock`` writes them for every corner, with the early arrivals and the figures of each level alone.
 
 .. list-table:: Insertion delay and skew (ps)
    :header-rows: 1
@@ -68,29 +68,29 @@ The table gives the insertion delay of each branch as the earliest and latest ri
      - FF insertion
      - FF skew
    * - ``core_clk``, top
-     - 13,489
-     - 551.6 to 586.2
-     - 34.6
-     - 328.2 to 352.7
-     - 24.5
+     - 13,509
+     - 511.8 to 545.4
+     - 33.7
+     - 308.4 to 334.6
+     - 26.2
    * - ``core_clk``, each slice
      - 16,461
-     - 515.0 to 559.1
+     - 498.9 to 542.2
      - 39.1
-     - 309.7 to 341.1
+     - 305.1 to 336.0
      - 27.7
    * - ``core_clk``, whole engine
-     - 79,333
-     - 515.0 to 586.2
-     - 71.2
-     - 309.7 to 352.7
-     - 43.0
+     - 79,353
+     - 498.9 to 545.4
+     - 46.5
+     - 305.1 to 336.0
+     - 30.9
    * - ``ring_clk``, whole engine
      - 371
-     - 355.1 to 373.9
-     - 18.9
-     - 212.4 to 225.3
-     - 12.9
+     - 298.1 to 323.6
+     - 25.5
+     - 183.3 to 196.1
+     - 12.8
 
 The port budgets below count from the register nearest the mean clock arrival at the engine's registers. The Liberty view holds the insertion delay from each clock pin to the port registers, and you should balance the neighbours' port registers to it.
 
@@ -206,7 +206,7 @@ All ports except the clocks, resets and scan are registered next to their pins. 
 
 The inside figure is the period less the outside delay and the setup uncertainty (30 ps on ``core_clk`` and 150 ps on ``ring_clk``). In scan shift every port has 2,000 ps of the 10,000 ps period outside. Inputs have a minimum delay of 0 ps, so a neighbour's data must not change before the engine's mean clock arrival. Any clock skew between a neighbour and the engine comes out of the outside part. Each data port is timed with a ``BUFx2_ASAP7_75t_R`` as its driver and a 5 fF load, so a neighbour should drive each input with at least that strength and load each output with no more than 5 fF. ``work_tkeep`` is read by nothing and ``scan_en`` is held constant in both modes, so neither is timed.
 
-The outputs' minimum delay of 0 ps also counts from the mean clock arrival. At FF the tightest output path of the engine (``egress_tdata``) holds 34.51 ps of hold slack against it, the 8 ps hold uncertainty already deducted. The inputs are tighter, because the top's registers arrive about 17 ps after the slices' ones at FF. The least hold slack of an input at FF is +14.89 ps, on ``scan_in[154]``, followed by +15.27 ps on ``cpl_data``. ``make reports-timing`` checks every budget in both modes at SS and FF, for each level alone and for the engine flat.
+The outputs' minimum delay of 0 ps also counts from the mean clock arrival. At FF the tightest output paths of the engine (``read_addr`` and ``read_len``) hold 25.75 ps and 26.33 ps of hold slack against it, the 8 ps hold uncertainty already deducted. The least hold slack of an input at FF is +23.30 ps, on ``ring_in_data``, and of a ``core_clk`` input +41.25 ps, on ``cpl_data``. ``make reports-timing`` checks every budget in both modes at SS and FF, for each level alone and for the engine flat.
 
 Configuration ring
 ------------------
