@@ -95,7 +95,7 @@ Targets
 
 The slice's layout is that of release 1.1, so its outline, utilization, scan chains and SLVT share are unchanged. Power and drop are estimates, because they rest on the kit's typical-only SRAM views and on the macro powers of the specification. Runs 58 and 59 are the sign-offs, run 60 the throughput check within the same ``make signoff``, run 61 the survey, and ``make reports`` on the same layouts gave the insertion, the clock power and the drop of both levels.
 
-The release runs of the sign-off (``--release``) and DRC at further window seeds were not run for release 1.2.
+``make handoff`` wrote and cross-checked the hand-off views of these layouts. The release runs of the sign-off (``--release``) and DRC at further window seeds were not run for release 1.2.
 
 Open items
 ----------
